@@ -1,0 +1,275 @@
+Imphal-CFI specification
+========================
+
+Imphal-CFI is one slice of the clutter-filter integrator of a phased-array
+weather radar processor. It takes tiles of 8 range gates by 64 pulses from the
+dwell buffer, whitens the four range-oversampled sub-gates of every sample,
+turns each tile from pulse-major to gate-major order, forms a 64-bin Doppler
+power spectrum for every sub-gate, removes ground clutter from each spectrum by
+an iterated Gaussian fit in the log domain, and sends one result beat per range
+gate. The top module is ``imphal_cfi``. It is laid out flat in ASAP7 with a core
+clock of 900 ps (1.111 GHz) at the SS corner.
+
+The sample format (signed 16-bit I and Q) follows *Development of FPGA-Based
+Radar Back-End*, Section IV, and the use of range oversampling with a whitening
+transform follows Section V of the same paper. Spectral processing of the
+pulse series, as against pulse-pair processing, follows *A Generic Radar
+Processor Design Using Software Defined Radio*, Section 4.
+
+The ports, registers, ring protocol and reset behaviour seen from outside are
+in ``interface.rst``. The numeric detail of each unit is in the unit sections
+below, and ``model/`` holds a bit-exact Python model written from this text.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   in_* --> cfi_ingress --> cfi_whiten --> cfi_corner_turn (16 banks)
+                                               |
+            cfi_window <-----------------------+
+                |
+            cfi_fft64 (32x46 register file + flop delays) --> cfi_power
+                |
+            bins, bit-reversed, with index --> cfi_lane x LANES (64x28 SRAM each)
+                                                   |
+            cfi_integrator (8 entries, gate order) --> cfi_egress --> out_*
+
+``cfi_sequencer`` runs the engine enable, lane dispatch, integrator allocation,
+the drain for a configuration load and the clock-gate enables. ``cfi_ring``
+holds the registers in the ``ring_clk`` domain, and ``cfi_config_sync`` carries
+the commit and status handshakes between the two clocks.
+
+Sizing parameter
+----------------
+
+``LANES`` in ``cfi_pkg`` sets the number of clutter-fit lanes. It is 6 unless
+the sizing record in ``runs/`` says otherwise, and may be 2 to 8.
+
+Number formats
+--------------
+
+All samples are two's complement. ``sat_N(x)`` clamps ``x`` to the range of an
+N-bit signed number, ``usat_N(x)`` to ``0 .. 2^N - 1``. ``x >>> n`` is an
+arithmetic right shift, which rounds toward minus infinity. ``rnd(x, n)`` is
+``(x + 2^(n-1)) >>> n``, rounding half up.
+
+Ingress beat
+~~~~~~~~~~~~
+
+``in_data`` carries four sub-gate samples of one pulse of one gate. Sub-gate
+``s`` (0 to 3) occupies bits ``32s + 31 .. 32s``, with I in the low half and Q
+in the high half, each a signed 16-bit number.
+
+A tile is 512 beats in pulse-major order: beat ``b`` holds pulse ``p = b div 8``
+and gate ``g = b mod 8``. ``in_tag`` of beat 0 is the tile's tag. ``in_last``
+must be set on beat 511 and only there.
+
+Whitening
+~~~~~~~~~
+
+The whitener applies a 4 by 4 real matrix ``C`` of signed 16-bit coefficients
+with 14 fraction bits (16384 is 1.0) to the four sub-gate samples, to I and Q
+apart::
+
+   y_I[r] = sat_16( rnd( sum_{t=0..3} C[r][t] * x_I[t], 14 ) )
+   y_Q[r] = sat_16( rnd( sum_{t=0..3} C[r][t] * x_Q[t], 14 ) )
+
+The sum is exact (34 bits) before rounding. The default matrix is the identity.
+
+Corner turn
+~~~~~~~~~~~
+
+Buffer A is banks 0 to 7 and buffer B banks 8 to 15. The whitened sample of
+pulse ``p``, gate ``g``, sub-gate ``s`` of a tile filled into buffer ``b`` goes
+to bank ``8b + 4(g mod 2) + s`` at address ``64(g div 2) + p``, as the word
+``{Q[15:0], I[15:0]}``. A spectrum ``(g, s)`` is the 64 words of pulses 0 to 63.
+Spectra of a tile are read in the order ``g = 0..7``, and within a gate
+``s = 0..3``.
+
+Window
+~~~~~~
+
+The window has 32 unsigned 16-bit coefficients with 16 fraction bits, and
+``w[n] = w[63 - n]`` for ``n`` of 32 to 63. For pulse ``n``::
+
+   u_I[n] = (x_I[n] * w[n] + 2^9) >>> 10        (22-bit signed, never saturates)
+
+and likewise for Q. The default window is all 65535.
+
+FFT
+~~~
+
+The FFT is a 64-point radix-2^2 decimation-in-frequency transform, computed by
+a single-path delay-feedback pipeline of six butterfly stages. Every butterfly
+stage grows the word by one bit, so stage ``k`` (1 to 6) takes ``21 + k`` bit I
+and Q and gives ``22 + k`` bits. Its delay line holds ``2^(6-k)`` words of the
+stage's output width: 32 words of 23-bit I and Q for stage 1, which is the
+``fakeregfile_32x46`` register file, and 16, 8, 4, 2 and 1 words in flops.
+
+The trivial multiplication by ``-j`` sits in stages 2, 4 and 6. After stages 2
+and 4 the data is multiplied by twiddle factors ``W = cos - j sin`` held as
+signed 16-bit numbers with 14 fraction bits::
+
+   re' = sat_w( rnd( re * Wr - im * Wi, 14 ) )
+   im' = sat_w( rnd( re * Wi + im * Wr, 14 ) )
+
+where ``w`` is the width of that stage's output (24 after stage 2, 26 after
+stage 4), and ``Wr = rnd_to_int(16384 cos(2 pi m / N))``, ``Wi =
+rnd_to_int(-16384 sin(2 pi m / N))``, rounded to the nearest integer, half away
+from zero. The exact exponents ``m`` follow the radix-2^2 DIF decomposition and
+are written out in the spectral engine section. Bins leave in bit-reversed
+order, each with its natural index ``n`` (0 to 63), as 28-bit I and Q.
+
+Power
+~~~~~
+
+::
+
+   P[n] = usat_28( (I[n]^2 + Q[n]^2) >> shift )       shift is 0 to 31
+
+The spectral engine section gives the pipeline of the window, FFT and power.
+
+Clutter-fit lane
+~~~~~~~~~~~~~~~~
+
+A lane takes the 64 powers of one spectrum and writes each at its natural
+address in its ``fakeram7_64x28``. Bin ``n`` has the signed Doppler index
+``k = n`` for ``n < 32`` and ``k = n - 64`` otherwise.
+
+*Log and exponent.* The log of a power is taken in fixed point with 8 fraction
+bits by a linear (Mitchell) approximation. For ``P > 0`` let ``e`` be the index
+of its leading one (0 to 27) and ``m = P - 2^e``; then::
+
+   L(P) = 256 e + floor(256 m / 2^e)            (13-bit unsigned)
+   L(0) = 0
+
+The inverse takes a value ``v`` with 16 fraction bits. With ``e = v >>> 16`` and
+``f = v mod 2^16``::
+
+   E(v) = 0                                 if v < 0
+   E(v) = 2^28 - 1                          if e >= 28
+   E(v) = floor((65536 + f) * 2^e / 65536)  otherwise
+
+*Settings.* ``W0`` is the first notch half-width, clamped to 1 to 7. ``M`` is
+the number of neighbour bins on each side, clamped to 2 to 8. ``margin`` is an
+unsigned 8-bit number of log2 units with 4 fraction bits. ``frac`` is an
+unsigned 8-bit convergence fraction in 256ths.
+
+*Notch and neighbours.* For a notch half-width ``W`` the notch is ``|k| <= W``
+(``2W + 1`` bins) and the neighbours are ``W < |k| <= W + M`` (``2M`` bins).
+
+*Sums.* Over the neighbours, with ``y(k) = L(P(k))``::
+
+   Sy   = sum y             (17-bit unsigned)
+   Sky  = sum k * y         (22-bit signed)
+   Skky = sum k^2 * y       (25-bit unsigned)
+
+*Fit.* The neighbour set is symmetric, so the linear term decouples. For every
+pair ``(W, M)`` a table holds::
+
+   S2  = sum over neighbours of k^2,  S4 = sum of k^4,  D = 2M * S4 - S2^2
+   i11 = round(2^22 * S4 / D)          unsigned
+   n12 = round(2^28 * S2 / D)          unsigned (the entry is -i12)
+   i22 = round(2^32 * 2M / D)          unsigned
+   r2  = round(2^28 / S2)              unsigned
+
+with ``round`` to nearest, half up. The fitted log power, with 16 fraction
+bits, is::
+
+   a = ((i11 * Sy) << 6  -  n12 * Skky) >>> 20
+   c = (i22 * Skky  -  (n12 * Sy) << 4) >>> 24
+   b = (r2 * Sky) >>> 20
+   f(k) = a + b k + c k^2
+
+All of these are exact integer operations on signed numbers wide enough to hold
+them. The lane writes ``E(f(k))`` into every notch bin.
+
+*Passes.* A lane runs at most four passes. During the load it takes the sums
+for ``W = W0`` and the load total ``T0 = sum over 64 bins of P``. Pass ``j``
+(1 to 4) fits with the current ``W`` and writes the notch. The sweep after pass
+``j`` reads all 64 bins and finds:
+
+* the sweep total ``Tj = sum P``, and the removed power ``Rj = T0 - Tj``
+  (signed);
+* the next half-width: if ``W < 7`` and, for ``k = W + 1`` or ``k = -(W + 1)``,
+  ``256 y(k) > f(k) + 4096 margin`` (both sides in 16 fraction bits, with
+  ``f`` from pass ``j``), then ``W' = W + 1``, else ``W' = W``. Those bins
+  hold original power, because no pass has written outside the notch;
+* the sums for ``W'``;
+* the result products described below.
+
+The lane stops after pass ``j`` when ``j = 4`` or when
+``256 |Rj - R(j-1)| < frac * |Rj|``, with ``R0 = 0``. The sweep after the last
+pass is the final sweep, and its products are the lane's result. A lane with
+``frac = 0`` always runs four passes.
+
+*Result.* Over the 64 bins of the final sweep, with ``Cn = rnd_to_int(16384
+cos(2 pi n / 64))`` and ``Sn = rnd_to_int(16384 sin(2 pi n / 64))``::
+
+   lag0    = sum P(n)                                 (34-bit unsigned)
+   lag1_re = (sum P(n) * Cn) >>> 14                   (36-bit signed)
+   lag1_im = (sum P(n) * Sn) >>> 14                   (36-bit signed)
+   noise   = 64 * min P(n)                            (34-bit unsigned)
+   clutter = max(0, R_last)                           (34-bit unsigned)
+
+Gate integration and egress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The integrator sums the four sub-gate results of a gate exactly and forms one
+128-bit beat (least significant field first)::
+
+   [25:0]    lag0    usat_26( sum lag0 >> 10 )
+   [51:26]   lag1_re sat_26( sum lag1_re >>> 10 )
+   [77:52]   lag1_im sat_26( sum lag1_im >>> 10 )
+   [102:78]  noise   usat_25( sum noise >> 10 )
+   [127:103] clutter usat_25( sum clutter >> 10 )
+
+The shift of 10 is the division by four of the average and a scale of 1/256
+that fits the fields in one beat. ``out_tag`` is the tile's tag, and
+``out_last`` marks gate 7.
+
+Internal interfaces
+-------------------
+
+These are the signals between units, which the top module wires as given. All
+run on ``clk`` and all resets are synchronous and active high (``rst``).
+
+Ingress to whitener to corner turn (``wr_*``): ``valid``, ``data[127:0]``,
+``beat[8:0]``, ``buffer``, ``tag[7:0]``, ``done`` (beat 511 with ``in_last``)
+and ``abort`` (a misframed tile, drop the fill). The whitener delays the
+sideband with the data.
+
+Corner turn to spectral engine (``smp_*``): ``valid``, ``data[31:0]``,
+``first`` (pulse 0), ``last`` (pulse 63), ``tag[7:0]``, ``gate[2:0]``,
+``sub[1:0]``. The engine takes one sample in every cycle in which ``eng_en`` is
+high and takes zero when ``valid`` is low.
+
+Spectral engine to lanes (``bin_*``): ``valid``, ``first``, ``last``,
+``index[5:0]`` (natural), ``power[27:0]``, ``tag[7:0]``, ``gate[2:0]``,
+``sub[1:0]``. A bin is presented for one cycle in which ``eng_en`` is high.
+
+Sequencer to lanes: ``lane_start[LANES-1:0]`` (one-hot, with the first bin),
+``lane_entry[2:0]`` (the integrator entry of the spectrum's gate). A lane
+reports ``idle`` and presents its result with ``res_valid`` until
+``res_ready``.
+
+Sequencer to integrator: ``alloc`` with ``alloc_tag``, ``alloc_gate``, when a
+gate's first spectrum is dispatched. The integrator reports ``entry_free``
+and the index that the next allocation will take.
+
+Configuration seen by the core: the shadow copy in ``cfi_config_sync`` drives
+``cfg_coef[16][16]`` (whitening, entry ``4r + t``), ``cfg_window[32][16]``,
+``cfg_shift[4:0]``, ``cfg_w0[2:0]``, ``cfg_m[3:0]``, ``cfg_margin[7:0]`` and
+``cfg_frac[7:0]``, as packed vectors with entry 0 in the low bits. Units clamp
+the raw values themselves where a range is given above.
+
+Clock gates: the whitener, the spectral engine and each lane instantiate their
+own ``cfi_clock_gate`` (enable, test enable on ``scan_en``). Each enable is
+ORed with ``rst``, so that a synchronous reset reaches every gated flop.
+
+The macro models in ``models/`` give the behaviour that the design relies on:
+a read returns the word at the rising edge with ``ce_in`` (or ``ren_in``)
+high, a write stores ``wd_in`` (not ORed with the old word), and ``rd_out`` is
+unknown after an edge with the read enable low. The design never relies on a
+macro output holding its value across such an edge.
