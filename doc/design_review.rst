@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan later added five cases (R2-1 to R2-5). Every finding was
+checked against the plan, the kit's views or the arithmetic, and the plan and
+the specification now carry the fix. Severity is high where the design could
+not meet a requirement or would not work, and medium where a requirement was at
+risk.
+
+The "covered by" column names the bench run (``doc/verification.rst``), the
+model self-test or the layout run (``runs/``) that shows the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A lane reserved when a spectrum entered the FFT was held for about 541
+       cycles against 512, so six lanes gave 359 to 370 cycles a gate against
+       342. A delay-feedback FFT also never emits its last spectrum without
+       more input, so a lone tile never sent gate 7.
+     - high
+     - A lane is chosen when the spectrum's first bin leaves the engine. The
+       whole engine advances on one enable and runs on with zero input.
+     - bench run ``workload`` (``gate_cycles``), run ``single`` (a tile
+       followed by silence)
+   * - 2
+     - At six lanes, gates leave 352, 256 and 352 cycles apart. Read as the
+       largest gap, (352 - 1) x 6 = 2106 breaks the goal of 2047 on correct
+       RTL.
+     - medium
+     - ``gate_cycles`` is the mean interval over at least 24 steady-state
+       gates.
+     - bench run ``workload``
+   * - 3
+     - The notch width had no cap. At W = 12 a lane needs 516 cycles, so six
+       lanes need 344 cycles a gate against 342.
+     - high
+     - W is clamped to 1 to 7 and M to at most 8 (now 2 to 8, see R2-1).
+     - bench run ``workload`` (W = 7, four passes), wide-clutter run
+   * - 4
+     - Pass 1 wrote its fit over the notch in the only copy of the spectrum,
+       so pass 2 compared a fit with a fit and the removed power collapsed.
+     - high
+     - The notch only grows, over bins that no pass has written, and the
+       removed power is the load total less the sweep total.
+     - lane model self-test (clutter beside weather), bench clutter-beside-
+       weather tiles
+   * - 5
+     - With toggle handshakes, a reset of one side after one commit looked
+       like a new commit to the other side.
+     - high
+     - Four-phase level handshakes whose request and acknowledge reset to 0.
+       The core loads only while the synchronized request is high.
+     - bench reset runs at every phase of a commit
+   * - 6
+     - A synchronous reset never reaches flops behind a closed clock gate, so
+       idle lanes kept unknown state after power-up.
+     - high
+     - The synchronized reset is ORed into every clock-gate enable and is held
+       long enough for every gated unit to see clock edges.
+     - four-state reset simulation with every gate closed at power-up
+   * - 7
+     - The reload after a core reset read the ring registers outside any
+       handshake, so a reset that ended during a matrix update copied a mix.
+     - medium
+     - The reload is an ordinary commit with the same write lock.
+     - bench run with a core reset that ends during ring writes
+   * - 8
+     - One shadow copy loaded at a tile boundary mixed the settings of three
+       tiles that were in different units.
+     - medium
+     - A commit drains the slice and loads only when it is empty. It stays
+       pending while egress is held off.
+     - bench commit runs, in traffic and with egress held off
+   * - 9
+     - M6 and M8 both run horizontally in ASAP7, so the planned vias between
+       them did not exist and the M9 pins reached no cell.
+     - high
+     - A coarse set of vertical M7 straps joins M6 to M8.
+     - grid and IR checks of the first full pass, floorplan check script
+   * - 10
+     - The whitener did not fit in the 35 um strip above the banks, and
+       spread under the planned egress pins.
+     - medium
+     - The egress group starts near x = 125 um over the integrator, at most
+       60 um wide, and the whitener spreads down the bank channels.
+     - placement density map of the trial netlist, pin check of the
+       floorplan script
+   * - 11
+     - An SRAM clock advance set at SS shrinks to about 28 ps at FF, against
+       58 ps of hold and uncertainty.
+     - low
+     - The advance is set at FF (at least 40 ps there), and halos leave room
+       for one hold buffer per SRAM input.
+     - hold at FF in the first full pass, with the hold-buffer count in
+       ``runs/``
+   * - 12
+     - The limits set ``cells`` at twice the planned size, so the size check
+       allows 255,000 cells where sign-off holds about 110,000 here.
+     - medium
+     - No change to the limit, because synthesis settings alone move the count
+       by half. ``LANES`` is set at the first synthesis to come nearest
+       85,000 cells.
+     - sizing record in ``runs/``
+   * - R2-1
+     - The fit's inverse table was indexed by W alone, while its matrix
+       depends on M. With W = 3, a table for M = 8 and M = 4, a flat spectrum
+       at log2 P = 10 fitted a = 12.67. M = 1 gave a singular matrix.
+     - high
+     - The table is indexed by W and M, and M is clamped to 2 to 8. The model
+       checks every pair against a direct least-squares fit.
+     - lane model self-test, lane unit test over every (W, M)
+   * - R2-2
+     - A core reset while software had written half of the coefficients
+       started an automatic commit that loaded a mix of new and old words.
+     - high
+     - The ring keeps a flag for writes since the last commit. While it is set
+       the automatic reload is skipped and ``in_ready`` stays low until
+       software commits.
+     - bench run with a core reset during a partial coefficient update
+   * - R2-3
+     - A ring reset during a pending commit changed the registers at the same
+       edge that dropped the request, while the core could still load.
+     - high
+     - On a ring reset the request clears first and the configuration
+       registers reset at least one ``ring_clk`` cycle later.
+     - bench ring-reset runs at every phase of a commit (zero-delay
+       simulation shows the order, not the analog race)
+   * - R2-4
+     - The news of a short core reset sent through the status handshake could
+       be missed, leaving ``in_ready`` low forever.
+     - high
+     - The core holds a "needs configuration" level from reset until a load
+       completes, through its own synchronizer. The ring reloads while it is
+       high.
+     - bench short core reset during a status transfer
+   * - R2-5
+     - The plan did not say whether a misframed tile gives results, nor where
+       the next tile starts after a missing ``in_last``.
+     - medium
+     - A misframed tile is dropped without results and its buffer reused.
+       After beat 511 without ``in_last``, beats are discarded up to and
+       including the next ``in_last``.
+     - bench malformed-tile run
