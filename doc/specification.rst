@@ -243,7 +243,10 @@ sideband with the data.
 Corner turn to spectral engine (``smp_*``): ``valid``, ``data[31:0]``,
 ``first`` (pulse 0), ``last`` (pulse 63), ``tag[7:0]``, ``gate[2:0]``,
 ``sub[1:0]``. The engine takes one sample in every cycle in which ``eng_en`` is
-high and takes zero when ``valid`` is low.
+high and takes zero when ``valid`` is low. Spectra keep a 64-cycle grid: pulse
+0 of a spectrum comes in an enabled cycle whose count of enabled cycles since
+reset is a multiple of 64. Sample 0 entering in one enabled cycle gives bin 0 at
+the engine output 78 enabled cycles later.
 
 Spectral engine to lanes (``bin_*``): ``valid``, ``first``, ``last``,
 ``index[5:0]`` (natural), ``power[27:0]``, ``tag[7:0]``, ``gate[2:0]``,
