@@ -200,7 +200,8 @@ for ``W = W0`` and the load total ``T0 = sum over 64 bins of P``. Pass ``j``
 * the result products described below.
 
 The lane stops after pass ``j`` when ``j = 4`` or when
-``256 |Rj - R(j-1)| < frac * |Rj|``, with ``R0 = 0``. The sweep after the last
+``256 |Rj - R(j-1)| < frac * |Rj|``, with ``R0 = 0``. The test can never pass
+after pass 1, so a lane runs at least two passes. The sweep after the last
 pass is the final sweep, and its products are the lane's result. A lane with
 ``frac = 0`` always runs four passes.
 
@@ -238,7 +239,7 @@ run on ``clk`` and all resets are synchronous and active high (``rst``).
 Ingress to whitener to corner turn (``wr_*``): ``valid``, ``data[127:0]``,
 ``beat[8:0]``, ``buffer``, ``tag[7:0]``, ``done`` (beat 511 with ``in_last``)
 and ``abort`` (a misframed tile, drop the fill). The whitener delays the
-sideband with the data.
+sideband with the data and renames it ``wh_*``.
 
 Corner turn to spectral engine (``smp_*``): ``valid``, ``data[31:0]``,
 ``first`` (pulse 0), ``last`` (pulse 63), ``tag[7:0]``, ``gate[2:0]``,
