@@ -75,7 +75,7 @@ module cfi_lane (
   assign accept = idle & start;
   assign consume = (accept | (state == LOAD)) & eng_en & bin_valid;
 
-  start_with_bin : assert property (@(posedge clk) disable iff (rst) accept |-> (eng_en && bin_valid));
+  start_with_bin : assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> (eng_en && bin_valid));
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -320,7 +320,7 @@ module cfi_lane (
     .product     (mul_product)
   );
 
-  shared_multiplier : assert property (@(posedge clk) disable iff (rst) !(sweep_mul_request && fit_mul_request));
+  shared_multiplier : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sweep_mul_request && fit_mul_request));
 
   // Stop test
   cfi_lane_converge u_converge (
