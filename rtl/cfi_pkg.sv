@@ -1,7 +1,7 @@
 package cfi_pkg;
 
-  // Sizing: number of clutter-fit lanes
-  localparam int LANES = 6;
+  // Lanes: set from the first full synthesis (runs/sizing.rst)
+  localparam int LANES = 3;
 
   localparam int TILE_BEATS = 512;
   localparam int GATES = 8;
