@@ -1,0 +1,87 @@
+# Flow settings by stage; sizes in um, times in ps
+
+# Floorplan
+set floorplan(utilization)    0.62
+set floorplan(aspect)         2.0
+set floorplan(core_margin)    1.08
+set floorplan(site)           asap7sc7p5t
+set floorplan(row_height)     0.27
+set floorplan(site_width)     0.054
+
+# Macros
+set macros(west_strip)        6.048
+set macros(bank_channel)      12.096
+# Banks stand back to back; a sliver under the spacing rule between their
+# obstructions is a violation, so they keep at least this gap
+set macros(bank_back_gap)     0.1
+set macros(regfile_gap)       10.044
+set macros(lane_x0_share)     0.5
+set macros(row_halo)          1.08
+# Pin-side strips that global placement leaves for hold buffers
+set macros(bank_pin_keepout)  2.16
+set macros(ram_pin_keepout)   4.32
+set macros(regfile_pin_keepout) 4.32
+
+# Pins
+set pins(north_layer)         M5
+set pins(west_layer)          M4
+set pins(ingress_x0)          10.0
+set pins(ingress_pitch)       0.576
+set pins(egress_x0)           125.0
+set pins(egress_pitch)        0.432
+set pins(egress_max_width)    60.0
+set pins(egress_shift)        40.0
+set pins(corner_clearance)    10.0
+
+# Power grid
+set pdn(m5_width)             0.12
+set pdn(m5_spacing)           0.072
+set pdn(m5_pitch)             5.4
+set pdn(m6_width)             0.288
+set pdn(m6_spacing)           0.096
+set pdn(m6_pitch)             5.4
+# M7 pairs every 21.6 um block about 20 of the 337 M7 tracks in that span
+set pdn(m7_width)             0.544
+set pdn(m7_pitch)             21.6
+set pdn(m8_width)             1.6
+set pdn(m8_pitch)             21.6
+set pdn(m9_width)             1.6
+set pdn(m9_pitch)             32.4
+set pdn(ram_m5_width)         0.12
+set pdn(ram_m5_pitch)         2.16
+
+# Taps and routing layers
+set taps(distance)            25
+set taps(master)              TAPCELL_ASAP7_75t_R
+set route(signal_layers)      M2-M7
+set route(clock_layers)       M4-M7
+set route(layer_adjustment)   0.25
+
+# Scan
+set scan(clk_chains)          15
+set scan(max_chain)           1200
+set scan(clock_ports)         {clk ring_clk}
+
+# Placement
+set place(density)            0.68
+set place(setup_margin)       0
+
+# Clock tree
+set cts(buffers)              {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts(root_buffer)          BUFx12_ASAP7_75t_L
+set cts(max_skew)             30
+set cts(sram_advance_ff)      40
+set cts(sram_clock_buffer)    BUFx4_ASAP7_75t_L
+set cts(hold_margin)          10
+set cts(setup_margin)         0
+
+# Routing
+set route(antenna_iterations) 5
+set route(setup_margin)       0
+set route(hold_margin)        5
+
+# Final
+set final(m8_resistance)      8.4e-3
+set final(m9_resistance)      8.9e-3
+set final(physical_cells)     {TAPCELL* FILLER* DECAP*}
+set final(fill_cells)         {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}

@@ -1,0 +1,39 @@
+Runs
+====
+
+``runs.csv`` holds one row per layout run that was kept, and each run that
+decided something has a short record beside it. The flow prints the row of
+its last stage with ``make run-row RUN=N``.
+
+==========  ================================================================
+Column      Meaning
+==========  ================================================================
+run         Number of the run, in order
+lanes       ``LANES`` of the RTL that was synthesized
+stage       Last stage reached
+wns_ps      Worst setup slack at the slow corner, 5% derates, 27 ps uncertainty
+tns_ps      Total negative setup slack
+hold_ps     Worst hold slack over the slow and fast corners, once a tree exists
+overflow    Gcells over capacity after global routing
+drc         Violations left by the detailed router and its full rule check
+cell_um2    Standard-cell area without taps and fill
+cells       Standard cells without taps and fill
+slvt_pct    Share of the standard cells on SLVT
+==========  ================================================================
+
+Placement and clock-tree rows are timed on estimated wires, route rows on
+global routes, and final rows on parasitics extracted by the router with the
+platform's rules. None of them is a sign-off figure. Every SRAM has a
+typical-only timing view, so each figure that involves an SRAM is an
+estimate.
+
+Records
+-------
+
+* ``01_first_placement.rst``: die size and placed timing at six and three
+  lanes
+* ``sizing.rst``: cell count per unit and the choice of ``LANES``
+* ``02_sram_clock.rst``: SRAM clock pins on the register tree
+* ``03_bank_spacing.rst``: spacing between back-to-back banks
+* ``constraints_bringup.rst``: the constraints' first sign-off checks
+* ``own_checks.rst``: the project's own checks on damaged inputs

@@ -1,0 +1,9 @@
+run,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,slvt_pct,record
+1,6,place,11.4,0.0,-,-,-,17142.9,119153,0.0,01_first_placement.rst
+2,6,cts,-12.9,-88.2,-166.5,-,-,18379.4,130482,10.2,02_sram_clock.rst
+3,6,cts,15.9,0.0,10.0,-,-,17623.6,122192,0.0,02_sram_clock.rst
+4,6,route,34.5,0.0,9.9,-,24,17783.5,124089,11.5,03_bank_spacing.rst
+5,3,place,-9.7,-30.4,-,-,-,12654.9,85972,0.0,01_first_placement.rst
+6,3,cts,8.3,0.0,10.0,-,-,12969.9,88188,0.0,01_first_placement.rst
+7,3,route,10.4,0.0,10.3,21,0,13112.8,90052,0.0,03_bank_spacing.rst
+8,3,final,11.8,0.0,9.8,-,-,13112.8,90052,0.0,
