@@ -277,3 +277,147 @@ a read returns the word at the rising edge with ``ce_in`` (or ``ren_in``)
 high, a write stores ``wd_in`` (not ORed with the old word), and ``rd_out`` is
 unknown after an edge with the read enable low. The design never relies on a
 macro output holding its value across such an edge.
+
+Throughput
+----------
+
+A lane needs ``420 + 8W`` cycles for four passes, counted from the first bin
+that leaves the engine: the load and first sweep (64), four fits of at most 24
+cycles plus ``2W + 1`` writes, three more sweeps and the final sweep (64 each).
+The lanes in ``rtl/`` take ``399 + 8W``, which is 455 at ``W = 7``. The engine
+gives one spectrum every 64 cycles, and a gate has four spectra, so the mean
+gate interval is ``4 max(64, 476 / LANES)`` cycles in the worst case. At
+three lanes that is 635 cycles, against one gate per ``ceil(2048 / 3) = 683``
+cycles. The bench measures it as ``gate_cycles`` (``doc/verification.rst``).
+Single gaps between gates can be longer than the mean, because the lanes finish
+in bursts.
+
+Clocks and resets
+-----------------
+
+``clk`` (900 ps) runs the whole datapath and ``ring_clk`` (10 ns) only the ring
+node and its registers. The two are asynchronous and share only the commit and
+status handshakes and the configuration data that those handshakes qualify.
+
+Both resets are asynchronous at the pins and active low. Each goes through a
+two-stage synchronizer (``cfi_reset_sync``) in its own domain and is then used
+synchronously, so every flop can be a scan flop. The core reset is held for 16
+more ``clk`` cycles, and it is ORed into every clock-gate enable, so every gated
+unit sees clock edges while it is in reset. The exception is the shadow copy of
+the configuration, whose gate opens only for a load. It has no reset, and
+keeping it closed in reset is what leaves the core with the old or the new
+settings in full. ``doc/interface.rst`` gives what a reset of each domain alone
+does.
+
+Clock gates (``ICGx1`` behind ``cfi_clock_gate``, test enable on ``scan_en``)
+stop the whitener, the spectral engine, each idle lane, each integrator entry
+and each ring configuration word.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the router's tree builder with a skew bound of 30 ps,
+buffers of ``BUFx4`` to ``BUFx12`` in LVT, and clock wires on M4 to M7. SRAM
+clock pins are taken off the clock nets before the tree is built and hung back
+on it afterwards, each through its own buffer, so that the SRAM is clocked
+ahead of the flops that drive its inputs. The SRAM Liberty asks for 50 ps of
+hold at every corner (it is a typical-only view), while its 218 ps
+clock-to-output leaves the read side room. The advance is set at the FF
+corner, where tree delays shrink: the aim is at least 40 ps there. The lane
+SRAMs sit behind the lane's clock gate and reach about 25 ps, so hold buffers
+make up the rest (``runs/02_sram_clock.rst``).
+
+Scan
+~~~~
+
+Every flop is swapped to its ``SDFH`` twin after the floorplan. ``SDFH`` has
+only ``QN``, so the chains invert. After the first global placement the flops
+are stitched by location into 16 chains: 15 on ``clk`` of about 744 flops
+each, and one on ``ring_clk`` with the 906 ring-domain flops. No chain ends on
+the first stage of a synchronizer. ``scan_en`` gets a buffer tree and drives
+every clock gate's test enable. The ``shift`` mode times both clocks at 10 ns
+with ``scan_en`` held at 1. ``tests/scan`` shifts a pattern through every chain
+of the routed netlist.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long side north, sized from 62%
+starting utilization: standard cells with every flop at its scan size, plus
+the SRAMs, over the core. At three lanes the first synthesis gives 12,373 um2
+of cells and 5,983 um2 of SRAMs, so the core is 18,356 / 0.62 = 29,606 um2.
+Rounded to the placement grid that is a core of 244.62 x 121.23 um inside a
+die of 246.78 x 123.39 um (61.9% used). The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Why
+   * - Ingress pins, input flops, whitener
+     - north-west, x 10 to 90 um, and down the bank channels
+     - next to ``in_data``; the whitener does not fit in the strip above the
+       banks alone
+   * - 16 banks
+     - south-west, x 7 to 123 um, two rows of eight in facing pairs with
+       12.1 um channels
+     - writes come from the north, reads go east
+   * - Bank registers and first read mux
+     - the channels between facing pairs
+     - each bank's pins are on one edge
+   * - Spectral engine and register file
+     - south-centre, register file at x 133 um facing the FFT
+     - one read path from the bank field
+   * - Lanes and their SRAMs
+     - east half, SRAMs at x 170 and 231 um
+     - the engine's output fans out east
+   * - Integrator and egress
+     - north, under the egress pins at x 125 to 185 um
+     - results return north
+   * - Ring node, sequencer, reset synchronizers
+     - along the west edge
+     - next to the west pins
+
+Macros are mirrored as the floorplan needs (R0, MX, MY, R180), never turned by
+90 degrees, which would put their M4 pins across the layer's direction. They
+sit on the row grid with their pins on M4 tracks, and soft keep-outs along
+every pin edge leave room for hold buffers. Banks in a facing pair have their
+pins toward the shared channel. ``flow/macros.tcl`` finds every macro by its
+master and instance name.
+
+The north edge carries 280 pins in the dwell buffer's order. The ingress group
+spans x 10.0 to 89.5 um at a pitch of 0.576 um, and the egress group x 125.0
+to 184.6 um at 0.432 um. After the change order's 40 um shift the egress group
+ends at 224.6 um, 22 um from the north-east corner, and the edge east of it is
+kept free for that move. Clocks, resets, ring and scan pins are on the west
+edge.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, vertical M5 and horizontal M6 straps at a 5.4 um
+pitch, vertical M7 straps every 21.6 um, horizontal M8 straps every 21.6 um and
+vertical M9 straps every 32.4 um. M6 and M8 both run horizontally in ASAP7, so
+the M7 straps are what joins them. A pair of M7 straps every 21.6 um takes
+about 20 of the 337 M7 tracks in that span, which leaves M7 to signals. VDD and
+VSS are pinned on the M9 straps. Every SRAM gets M5 straps at 2.16 um across
+its M4 supply pins.
+
+The static drop limit is 3% of the supply on each rail (21 mV at the typical
+corner's 0.7 V). At full rate the SRAMs draw 16 x 2.5 mW for the banks and
+1 mW for each of the other four, 44 mW at three lanes, which is the densest
+current in the block.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers. The ingress
+input and egress output delays are 360 ps, so a port path has 900 - 360 - 27 =
+513 ps, or about 470 ps less the 5% derate, from the pin to its first flop or
+from its last flop to the pin. After the change order the ingress input delay
+is 450 ps (about 380 ps left) and the egress output delay 495 ps (about 280 ps
+from the flop to the pin). Every port has a flop next to its pin, and
+``in_ready`` and ``out_valid`` come straight from flops, so the base layout
+keeps that margin. The ring ports have 4.5 ns of a 10 ns period.
+``doc/constraints.rst`` gives the constraints.
