@@ -131,3 +131,4 @@ clean-flow:
 # Targets of other parts of the project
 -include scripts/checks.mk
 -include tools/bench.mk
+-include tools/scan.mk
