@@ -1,0 +1,321 @@
+Verification
+============
+
+The slice is verified at its ports by one self-checking testbench,
+``tb/imphal_cfi_tb.sv``, written from the specification and from
+``interface.rst`` rather than from the RTL. The bench plays three parts at
+once: the dwell buffer on the ingress, the consumer on the egress, and the
+host at the head of a register ring whose chain holds this one slice, so every
+frame it sends comes back on ``ring_out_*``. Every result beat is compared with
+results that the bit-exact model has computed ahead of time, and the port and
+ring protocols are checked in every cycle of every run.
+
+Expected results
+----------------
+
+``model/cfi_model.py`` chains the unit models in the order of the data flow.
+Each beat of a tile is whitened (``model/datapath.py``), and the corner turn
+then regroups the whitened samples into 32 spectra, read in the order gate 0
+to 7 and, within a gate, sub-gate 0 to 3. Sample (pulse *p*, gate *g*,
+sub-gate *s*) comes from beat 8 *p* + *g*. Each spectrum goes through the
+window, FFT and power (``model/spectral.py``) and the clutter-fit lane
+(``model/lane.py``), and the four lane results of a gate are summed and scaled
+into one result beat (``model/datapath.py``). ``run_tile(beats, config)``
+returns the 8 result beats of a tile in gate order. The model does not model
+time, so it says nothing about latency or throughput.
+
+Running ``python3 model/cfi_model.py`` runs its self-test. It checks that a
+silent tile gives zero results, that complex tones placed in some gates land in
+those gates with the lag-1 phase of their Doppler bin and are not taken as
+clutter, that a tone at zero Doppler is mostly removed and counted as clutter,
+and that a zero whitening matrix silences a tile.
+
+``tests/cases/gen_cases.py`` writes the vectors that the bench reads. It is
+deterministic (a fixed seed and Python's own random generator), and
+``--check`` compares the committed files with a fresh run. Each file starts
+with a line that names the generator and ends with a marker word, which the
+bench checks so that a file read short is never taken for a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``tiles.hex``
+     - 9 tiles of 512 ingress beats, 128 bits a line
+   * - ``configs.hex``
+     - 19 sets of settings, 64 words of 16 bits each: 16 whitening entries,
+       32 window coefficients, then shift, W0, M, margin and frac
+   * - ``expected.hex``
+     - 8 result beats for every pair of tile and settings, tile-major
+   * - ``manifest.txt``
+     - for every pair, the pass count and last notch half-width of each of
+       the 32 spectra, and the number of saturated power bins
+
+The tiles are synthetic radar echoes. Each scatterer has a Gaussian Doppler
+spectrum, and every bin gets a complex Gaussian amplitude with that spectrum
+as its variance, so the pulse series fluctuates as a real echo does. Range
+oversampling correlates the four sub-gates by 0.6 to the power of their
+distance, and the whitening matrix of the realistic settings is the inverse
+of that correlation's Cholesky factor, whose only entries are 1, 1.25 and
+-0.75. The receiver noise is 30 LSB rms in I and in Q. Strengths are given in
+dB above that noise.
+
+.. list-table:: Tiles
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Tile
+     - Contents
+   * - ``weather``
+     - one weather echo a gate, 15 to 30 dB, at Doppler bins -28 to 25 and
+       spectrum widths of 0.7 to 3 bins
+   * - ``clutter``
+     - narrow ground clutter at zero Doppler, 35 to 45 dB and 0.1 to 0.35 bins
+       wide, with weather elsewhere in most gates
+   * - ``clutter_weather``
+     - clutter at zero Doppler with weather centred 2 to 6 bins away, so that
+       the notch must stop at the weather
+   * - ``wide_clutter``
+     - strong narrow clutter with a wide skirt (1.5 to 2.5 bins), which stands
+       above the fit next to the notch and drives W up; in gate 7 a clean
+       Gaussian clutter spectrum at full scale, whose fit rises above the
+       28-bit power range inside the notch at a shift of 20
+   * - ``noise``
+     - noise alone, its floor 6 dB higher in each gate
+   * - ``extremes``
+     - full-scale inputs: DC at +32767 and at -32768, the Nyquist bin, a
+       full-scale tone, opposite limits on neighbouring sub-gates, a square
+       wave, random limits, and one silent gate
+   * - ``zero``
+     - all samples 0, which gives an all-zero spectrum
+   * - ``mixed_a``, ``mixed_b``
+     - clutter and weather at random strengths and velocities, with noise
+       floors 0 to 36 dB up
+
+The noise field of a result beat is 64 times the smallest bin of each
+sub-gate, summed over four sub-gates and shifted right by 10, so it reads 0
+unless the smallest bin is above about 4. Realistic clutter sets the power
+shift, which leaves the noise floor low in the 28-bit range. The ``noise`` and
+mixed tiles raise the floor in some gates so that the noise path is checked
+with values other than 0.
+
+.. list-table:: Settings
+   :header-rows: 1
+   :widths: 14 42 44
+
+   * - Name
+     - Values
+     - Use
+   * - ``default``
+     - the reset values: identity, window all 65535, shift 27, W0 2, M 4,
+       margin 16, frac 16
+     - runs that write nothing, reset runs
+   * - ``default_b``
+     - the reset values with one register of every group changed: first
+       ``COEF`` and ``WINDOW`` words, shift 26, W0 3, M 5, margin 20, frac 24
+     - reset and commit phases, where a mix of two sets must show
+   * - ``typical``
+     - whitening matrix, Hann window, shift 21, W0 2, M 6, margin 24, frac 16
+     - ordinary traffic
+   * - ``workload``
+     - as ``typical`` but W0 7, M 8, margin 255, frac 0
+     - the worst case: W stays at 7 for four passes in every spectrum
+   * - ``alternate``
+     - matrix scaled by 0.875, Hamming window, shift 22, W0 3, M 4,
+       margin 40, frac 40
+     - the second set in commit runs
+   * - ``saturate``
+     - matrix of +32767 and -32768, window all 65535, shift 0, raw W0 0 and
+       M 15, margin 0, frac 255
+     - saturation of the whitening sums and the power, and the clamps of
+       W0 and M
+   * - ``wide``
+     - identity, window all 65535, shift 22, W0 4, M 8, margin 24, frac 0
+     - W grows to its clamp of 7 on the wide clutter
+   * - ``fit_m*_w*``
+     - identity, window all 65535, shift 20, margin 8, frac 0, and twelve
+       pairs of M (raw 0 and 2 to 7) and W0 (1 or 4)
+     - with the other sets, every pair of W and M in the fit table, and the
+       exponent's saturation
+
+The generator refuses to write vectors in which two sets that a run must tell
+apart give an equal result beat on the tiles used there.
+
+Checking
+--------
+
+The bench keeps a list of the settings that the core may load, one
+generation for each commit, one for each reload after a core reset, and one
+for the reset values when a ring reset cuts such a reload off. When
+the first beat of a tile is taken, the tile is given the range of generations
+from the newest one known to be loaded to the newest one committed. When its
+eighth result beat arrives, all 8 beats must equal the expected beats of one
+generation in that range, and that generation may not be older than the one
+used by the tile before it. So a tile runs on one set of settings entirely,
+and no tile after the first new-settings tile uses the old ones. A commit is
+known to be loaded once ``STATUS`` reads back with no commit pending.
+
+Besides the data, every run checks:
+
+* tags, gate order and ``out_last`` on gate 7 only, and that tiles come out in
+  the order they went in;
+* that a result beat stays unchanged while ``out_valid`` is high and
+  ``out_ready`` low, and that ``in_ready`` is low in the cycle after beat 511;
+* that ``in_ready`` and ``out_valid`` are low from the fourth clock edge after
+  ``rst_n`` falls until 18 edges after it rises, and never unknown once a
+  reset has acted;
+* that the ring output is idle and 0 during a ring reset, that every frame
+  comes back whole, with its hop count decremented and the command marked
+  done by this slice, and that reads and writes return what the register map
+  says;
+* the three counters against the bench's own counts since the last core
+  reset, read after traffic has stopped.
+
+A tile in flight at a core reset may be lost, in whole or after some of its
+gates have left, but no gate of it may come out after the reset. No output is
+judged before the first reset has acted, so the bench also runs on netlists
+that start from random state.
+
+Runs
+----
+
+A run is chosen by ``+test=NAME`` and takes ``+seed=N`` for its random
+choices. The clock period comes from ``+period_ns``, and ``ring_clk`` runs at
+10 ns from an unrelated phase. ``scan_en`` and ``scan_in`` stay 0. Cycles are
+``clk`` cycles at 900 ps with three lanes, and the finding numbers are those
+of ``design_review.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 18 12
+
+   * - Run
+     - What it does
+     - Covers
+     - Cycles
+   * - ``workload``
+     - Six tiles back to back with the ``workload`` settings and the egress
+       always ready. Prints the throughput figures (below), and its activity
+       is the one used for power.
+     - findings 1, 2, 3
+     - 32,900
+   * - ``single``
+     - Reads every register back to back after reset, sends frames for the
+       next slice and with hop count 0, unknown operations, writes with
+       unused bits, a write to read-only registers and a write cut after 5
+       bytes. Then one tile at the reset settings, 4,000 cycles of silence, and
+       the counters.
+     - finding 1
+     - 13,600
+   * - ``backpressure``
+     - Four tiles with ``typical`` settings, the ingress offering a beat in
+       30 to 90 percent of cycles and the egress ready in random bursts, while
+       ``STATUS`` is read at random.
+     - ingress and egress handshakes
+     - 17,000
+   * - ``egress_hold``
+     - Four tiles with the egress held off until ``in_ready`` has been low
+       for 2,000 cycles. A commit made then stays pending, a write is refused
+       and the register keeps its value, and when the egress opens the later
+       tiles use the new settings.
+     - finding 8
+     - 27,900
+   * - ``malformed``
+     - Five misframed tiles among six good ones: ``in_last`` at beats 299, 0
+       and 510, beat 511 without ``in_last`` followed by 20 more beats, and a
+       tile without ``in_last`` whose successor is discarded whole. The
+       ingress offers beats in 85 percent of cycles.
+     - R2-5
+     - 19,200
+   * - ``arithmetic``
+     - The wide clutter and clutter beside weather with the ``wide``
+       settings, then the extremes, zero and clutter tiles with ``saturate``,
+       and the extremes again with ``typical``.
+     - findings 3, 4
+     - 24,000
+   * - ``commit``
+     - Six tiles streaming with the egress ready 70 percent of the time. The
+       ``alternate`` set is written and committed in the middle, a write
+       during the drain is refused, and later ``typical`` is committed again.
+     - findings 8, 5
+     - 22,000
+   * - ``fit_sweep``
+     - The wide clutter once with each of the twelve ``fit_m*_w*`` sets, a
+       commit before each tile.
+     - finding 3, R2-1
+     - 68,900
+   * - ``core_reset``
+     - A core reset in traffic, with a beat offered through the reset and in
+       the first cycle after it and ``STATUS`` read during it; a reset of 3
+       cycles, the shortest that the interface allows, which always meets a
+       status transfer; a reset after half the coefficients were written,
+       after which ``in_ready`` must stay low for 3,000 cycles and ``STATUS``
+       read 6 until the host commits; a reset that ends while the host is
+       writing a full set.
+     - findings 6, 7, R2-2, R2-4
+     - 30,900
+   * - ``core_reset_phases``
+     - A commit of ``default_b`` or ``default`` with a core reset placed
+       0.65 to 1.5 ring periods after the commit frame's last byte, nine
+       points across request, load and acknowledge, and once during a drain
+       with a tile in the slice. The next tile must use the new settings.
+     - finding 5
+     - 43,100
+   * - ``ring_reset``
+     - A ring reset in traffic, after which the core keeps ``typical`` and the
+       registers read their reset values; frames sent 0 to 7 cycles after
+       further ring resets, which are answered whole or not at all and always
+       from 8 cycles on; eight ring resets across the phases of a commit, each
+       followed by a tile that must use the old or the new set; four ring
+       resets during the reload after a core reset; and a final commit that
+       must load what the ring holds.
+     - findings 5, R2-3
+     - 59,300
+
+The ``backpressure`` and ``commit`` runs draw their gaps and timing from the
+seed, so they can be listed more than once with different seeds.
+
+Throughput
+~~~~~~~~~~
+
+The ``workload`` run prints ``FIGURE gate_cycles N``, the mean interval
+between result beats from the first gate of the second tile over the next 32
+gates, rounded up, and ``FIGURE lanes N`` from ``cfi_pkg::LANES``. The first
+tile is left out because the pipeline is still filling. The goal holds
+(gate_cycles - 1) x lanes at or below 2047. With three lanes the run reads 613
+cycles, which gives 1836.
+
+Running
+-------
+
+``tools/bench.mk`` builds the bench with Verilator as sign-off does and runs
+every run listed in ``design.json``, judging each by its last line. It also
+runs the same list in the simulator in four states, and its ``cases`` target
+runs the model's self-test and checks that the committed vectors are current.
+A full Verilator pass of the twelve runs takes about 3.5 seconds after a
+build of about 80 seconds, and the runs reach 99.6 percent of the RTL's lines
+and 99.4 percent of its branches.
+
+Not covered
+-----------
+
+The bench checks function at the ports. It does not cover:
+
+* the analog race of a synchronizer: the simulation has no delays, so it shows
+  the order of events across the two clocks but not metastability;
+* the 16-bit counters wrapping, which needs 65,536 tiles;
+* a counter read torn between its bytes, which the ring's design rules out
+  but no run provokes on purpose;
+* the saturation of the lag-1 fields in the result beat, which no input can
+  reach: with every bin at 2^28 - 1 where the weight is positive, four lanes
+  give at most 21,344,127 after the shift, against a limit of 33,554,431;
+* a lane holding its result for a cycle because the integrator's port is
+  busy, which needs two lanes to finish in the same cycle or a lane to finish
+  in the cycle of a hand-off, and which no run has hit;
+* the lane's arithmetic corners beyond the vectors, which the lane's own unit
+  test covers;
+* scan shift, clock-gate power saving and timing, which have their own
+  checks;
+* latency, beyond the watchdog of each run.
