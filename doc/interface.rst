@@ -355,14 +355,18 @@ reaches them.
      - Released inside
    * - core, ``rst_n``
      - within 3 ``clk`` edges of the pin falling
-     - 18 to 20 ``clk`` edges after the pin rises
+     - 66 to 68 ``clk`` edges after the pin rises
    * - ring, ``ring_rst_n``
      - within 3 ``ring_clk`` edges of the pin falling
      - 4 to 6 ``ring_clk`` edges after the pin rises
 
-The core reset is held for 16 cycles after its synchronizer releases, so that
+The core reset is held for 64 cycles after its synchronizer releases, so that
 every pipeline and clock-gated unit sees clock edges in reset whatever the
-length of the pin pulse.
+length of the pin pulse. The hold also covers power-up, when both pins are low
+together: the ring needs up to four ``ring_clk`` edges (40 ns) to assert its
+reset and return its registers to their defaults, and the core must not leave
+reset before that, or it could take an automatic reload from ring registers
+that have not been reset yet. 64 cycles are 57.6 ns.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

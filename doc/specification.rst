@@ -301,7 +301,7 @@ status handshakes and the configuration data that those handshakes qualify.
 
 Both resets are asynchronous at the pins and active low. Each goes through a
 two-stage synchronizer (``cfi_reset_sync``) in its own domain and is then used
-synchronously, so every flop can be a scan flop. The core reset is held for 16
+synchronously, so every flop can be a scan flop. The core reset is held for 64
 more ``clk`` cycles, and it is ORed into every clock-gate enable, so every gated
 unit sees clock edges while it is in reset. The exception is the shadow copy of
 the configuration, whose gate opens only for a load. It has no reset, and

@@ -36,7 +36,7 @@ module imphal_cfi
   logic rst;
   logic ring_rst;
 
-  cfi_reset_sync #(.HOLD_CYCLES(16)) u_core_reset (
+  cfi_reset_sync #(.HOLD_CYCLES(64)) u_core_reset (
     .clk  (clk),
     .rst_n(rst_n),
     .rst  (rst)
