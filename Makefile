@@ -132,3 +132,10 @@ clean-flow:
 -include scripts/checks.mk
 -include tools/bench.mk
 -include tools/scan.mk
+
+# The README's picture, from the final layout
+doc/images/layout.png: $(BUILD)/images/final.png
+	convert $< -resize 800x -colors 128 $@
+.PHONY: readme-picture
+readme-picture: doc/images/layout.png
+-include tools/xreset.mk
