@@ -1,0 +1,57 @@
+# Sign-off runs, the project's own checks and CI
+
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_RTL    ?= lock,design,bench,mutants
+SIGNOFF_CORES  ?= 4
+SIGNOFF_OUT    := build/signoff
+
+# The placed layout, the last layout that the flow wrote in CI, and its netlist
+CHECKS         := $(BUILD)/checks
+PLACED_DEF     ?= $(BUILD)/place.def
+LAST_STAGE     ?= $(lastword $(CI_STAGES))
+LAST_DEF       ?= $(BUILD)/$(LAST_STAGE).def
+LAST_NETLIST   := $(CHECKS)/$(LAST_STAGE).v
+FLOORPLAN_DEF  ?= $(BUILD)/floorplan.def
+CHECK_LEFS     := $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: signoff-rtl signoff-early check-floorplan check-slvt equivalence check-selftest netlist ci
+
+# Sign-off on the sources
+signoff-rtl:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_RTL) --out $(SIGNOFF_OUT)/$(DESIGN).rtl
+
+# Constraints and taps on the placed layout
+signoff-early:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/$(DESIGN).early
+
+# Netlist of the last layout
+netlist: $(LAST_NETLIST)
+$(LAST_NETLIST): $(LAST_DEF) scripts/def_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST_OUT=$@ TECH_LEF=$(TECH_LEF) NETLIST_LEFS="$(CHECK_LEFS)" \
+	  openroad -no_splash -exit scripts/def_netlist.tcl > $(CHECKS)/def_netlist.log 2>&1
+
+# Floorplan and scan targets
+check-floorplan:
+	openroad -python -no_splash -exit scripts/check_floorplan.py --def $(LAST_DEF) \
+	  --floorplan-def $(FLOORPLAN_DEF) --settings flow/settings.tcl \
+	  --tech-lef $(TECH_LEF) $(addprefix --lef ,$(CHECK_LEFS))
+
+# SLVT share
+check-slvt: $(LAST_NETLIST)
+	python3 scripts/slvt_share.py $<
+
+# Last netlist against the RTL
+equivalence: $(LAST_NETLIST)
+	DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" EQUIV_LIBS="$(LIBS_SS) $(MACRO_LIBS)" \
+	SYNTH_STAGES=$(BUILD)/synth_stages tools/equivalence.sh $< $(CHECKS)/equivalence
+
+# The own checks must fail on a damaged copy of their input
+check-selftest: $(LAST_NETLIST)
+	CHECKS=$(CHECKS) LAST_DEF=$(LAST_DEF) LAST_NETLIST=$(LAST_NETLIST) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(CHECK_LEFS)" scripts/selftest_checks.sh
+
+# CI: each step runs even when an earlier one failed
+CI_STEPS ?= signoff-rtl ci-flow signoff-early check-floorplan check-slvt equivalence check-selftest
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
