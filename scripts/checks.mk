@@ -52,6 +52,12 @@ check-selftest: $(LAST_NETLIST)
 	TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(CHECK_LEFS)" scripts/selftest_checks.sh
 
 # CI: each step runs even when an earlier one failed
-CI_STEPS ?= signoff-rtl ci-flow signoff-early check-floorplan check-slvt equivalence check-selftest
+CI_STEPS ?= signoff-rtl ci-flow signoff-early check-floorplan check-slvt equivalence check-selftest \
+            xreset ci-scan-shift
+
+# Scan shift through every chain of the last netlist that CI routes
+.PHONY: ci-scan-shift
+ci-scan-shift: $(LAST_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAST_NETLIST)
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
