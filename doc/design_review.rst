@@ -44,42 +44,44 @@ model self-test or the layout run (``runs/``) that shows the case.
        lanes need 344 cycles a gate against 342.
      - high
      - W is clamped to 1 to 7 and M to at most 8 (now 2 to 8, see R2-1).
-     - bench run ``workload`` (W = 7, four passes), wide-clutter run
+     - bench runs ``workload`` (W = 7, four passes), ``arithmetic`` and
+       ``fit_sweep`` (wide clutter against the clamp)
    * - 4
      - Pass 1 wrote its fit over the notch in the only copy of the spectrum,
        so pass 2 compared a fit with a fit and the removed power collapsed.
      - high
      - The notch only grows, over bins that no pass has written, and the
        removed power is the load total less the sweep total.
-     - lane model self-test (clutter beside weather), bench clutter-beside-
-       weather tiles
+     - lane model self-test (clutter beside weather), bench run
+       ``arithmetic``
    * - 5
      - With toggle handshakes, a reset of one side after one commit looked
        like a new commit to the other side.
      - high
      - Four-phase level handshakes whose request and acknowledge reset to 0.
        The core loads only while the synchronized request is high.
-     - bench reset runs at every phase of a commit
+     - bench runs ``core_reset_phases``, ``ring_reset`` and ``commit``
    * - 6
      - A synchronous reset never reaches flops behind a closed clock gate, so
        idle lanes kept unknown state after power-up.
      - high
      - The synchronized reset is ORed into every clock-gate enable and is held
        long enough for every gated unit to see clock edges.
-     - four-state reset simulation with every gate closed at power-up
+     - four-state reset simulation (``tests/xreset``) with every gate closed
+       at power-up, bench run ``core_reset``
    * - 7
      - The reload after a core reset read the ring registers outside any
        handshake, so a reset that ended during a matrix update copied a mix.
      - medium
      - The reload is an ordinary commit with the same write lock.
-     - bench run with a core reset that ends during ring writes
+     - bench run ``core_reset``
    * - 8
      - One shadow copy loaded at a tile boundary mixed the settings of three
        tiles that were in different units.
      - medium
      - A commit drains the slice and loads only when it is empty. It stays
        pending while egress is held off.
-     - bench commit runs, in traffic and with egress held off
+     - bench runs ``commit`` and ``egress_hold``
    * - 9
      - M6 and M8 both run horizontally in ASAP7, so the planned vias between
        them did not exist and the M9 pins reached no cell.
@@ -117,7 +119,7 @@ model self-test or the layout run (``runs/``) that shows the case.
      - high
      - The table is indexed by W and M, and M is clamped to 2 to 8. The model
        checks every pair against a direct least-squares fit.
-     - lane model self-test, lane unit test over every (W, M)
+     - lane model self-test, lane unit test, bench run ``fit_sweep``
    * - R2-2
      - A core reset while software had written half of the coefficients
        started an automatic commit that loaded a mix of new and old words.
@@ -125,15 +127,15 @@ model self-test or the layout run (``runs/``) that shows the case.
      - The ring keeps a flag for writes since the last commit. While it is set
        the automatic reload is skipped and ``in_ready`` stays low until
        software commits.
-     - bench run with a core reset during a partial coefficient update
+     - bench run ``core_reset``
    * - R2-3
      - A ring reset during a pending commit changed the registers at the same
        edge that dropped the request, while the core could still load.
      - high
      - On a ring reset the request clears first and the configuration
        registers reset at least one ``ring_clk`` cycle later.
-     - bench ring-reset runs at every phase of a commit (zero-delay
-       simulation shows the order, not the analog race)
+     - bench run ``ring_reset`` (a zero-delay simulation shows the order of
+       the two resets, not the analog race)
    * - R2-4
      - The news of a short core reset sent through the status handshake could
        be missed, leaving ``in_ready`` low forever.
@@ -141,7 +143,7 @@ model self-test or the layout run (``runs/``) that shows the case.
      - The core holds a "needs configuration" level from reset until a load
        completes, through its own synchronizer. The ring reloads while it is
        high.
-     - bench short core reset during a status transfer
+     - bench run ``core_reset`` (a 3-cycle reset during a status transfer)
    * - R2-5
      - The plan did not say whether a misframed tile gives results, nor where
        the next tile starts after a missing ``in_last``.
@@ -149,4 +151,4 @@ model self-test or the layout run (``runs/``) that shows the case.
      - A misframed tile is dropped without results and its buffer reused.
        After beat 511 without ``in_last``, beats are discarded up to and
        including the next ``in_last``.
-     - bench malformed-tile run
+     - bench run ``malformed``

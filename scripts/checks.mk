@@ -61,3 +61,18 @@ ci-scan-shift: $(LAST_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAST_NETLIST)
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# Every level to GDS, then the whole sign-off run and the project's own checks
+SIGNOFF_STEPS ?= signoff-whole xreset scan-shift signoff-floorplan signoff-slvt
+.PHONY: signoff signoff-whole signoff-floorplan signoff-slvt
+signoff: final views
+	scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+signoff-whole:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
+
+signoff-floorplan:
+	$(MAKE) --no-print-directory check-floorplan LAST_DEF=$(BUILD)/final.def
+
+signoff-slvt:
+	$(MAKE) --no-print-directory check-slvt LAST_STAGE=final
