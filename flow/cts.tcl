@@ -40,9 +40,13 @@ estimate_parasitics -placement
 repair_setup $cts(setup_margin)
 
 # Hold repair also covers the shift paths into SI, which the functional
-# constraints switch off with scan_en held at 0
+# constraints switch off with scan_en held at 0. The scan inputs are cut there
+# too, yet shift mode holds them at the chain heads, so their false path is
+# lifted for this repair.
 unset_case_analysis [get_ports scan_en]
+reset_path -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin $cts(hold_margin)
+set_false_path -from [get_ports {scan_in[*]}]
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
