@@ -344,10 +344,11 @@ Floorplan
 
 The outline is a 2:1 rectangle with the long side north, sized from 62%
 starting utilization: standard cells with every flop at its scan size, plus
-the SRAMs, over the core. At three lanes the first synthesis gives 12,373 um2
-of cells and 5,983 um2 of SRAMs, so the core is 18,356 / 0.62 = 29,606 um2.
-Rounded to the placement grid that is a core of 244.62 x 121.23 um inside a
-die of 246.78 x 123.39 um (61.9% used). The outline is fixed at RTL freeze.
+the SRAMs, over the core. The frozen RTL synthesizes to 80,861 cells with
+12,166 um2 of cells at their scan size and 5,983 um2 of SRAMs, so the core is
+18,149 / 0.62 = 29,273 um2. Rounded to the placement grid that is a core of
+243.54 x 120.69 um (29,393 um2, 61.8% used) inside a die of 245.70 x 122.85 um
+(30,184 um2). This outline is fixed from the RTL freeze on.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +371,7 @@ die of 246.78 x 123.39 um (61.9% used). The outline is fixed at RTL freeze.
      - south-centre, register file at x 133 um facing the FFT
      - one read path from the bank field
    * - Lanes and their SRAMs
-     - east half, SRAMs at x 170 and 231 um
+     - east half, SRAMs at x 169 and 230 um
      - the engine's output fans out east
    * - Integrator and egress
      - north, under the egress pins at x 125 to 185 um
@@ -389,7 +390,7 @@ master and instance name.
 The north edge carries 280 pins in the dwell buffer's order. The ingress group
 spans x 10.0 to 89.5 um at a pitch of 0.576 um, and the egress group x 125.0
 to 184.6 um at 0.432 um. After the change order's 40 um shift the egress group
-ends at 224.6 um, 22 um from the north-east corner, and the edge east of it is
+ends at 224.6 um, 21 um from the north-east corner, and the edge east of it is
 kept free for that move. Clocks, resets, ring and scan pins are on the west
 edge.
 
@@ -421,3 +422,12 @@ from the flop to the pin). Every port has a flop next to its pin, and
 ``in_ready`` and ``out_valid`` come straight from flops, so the base layout
 keeps that margin. The ring ports have 4.5 ns of a 10 ns period.
 ``doc/constraints.rst`` gives the constraints.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b9a5571``, after the first full pass through
+routing and sign-off. The outline above (die 245.70 x 122.85 um, 30,184 um2)
+is fixed with it. From here on an RTL change needs a reason from a report, a
+review or a failing test, and the change order is made on the routed database
+of this RTL.
