@@ -1,7 +1,7 @@
 # Sign-off runs, the project's own checks and CI
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-SIGNOFF_RTL    ?= lock,design,bench,mutants
+SIGNOFF_RTL    ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES  ?= 4
 SIGNOFF_OUT    := build/signoff
 
