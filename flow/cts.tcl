@@ -44,7 +44,7 @@ repair_setup $cts(setup_margin)
 # too, yet shift mode holds them at the chain heads, so their false path is
 # lifted for this repair.
 unset_case_analysis [get_ports scan_en]
-reset_path -from [get_ports {scan_in[*]}]
+unset_path_exceptions -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin $cts(hold_margin)
 set_false_path -from [get_ports {scan_in[*]}]
 set_case_analysis 0 [get_ports scan_en]

@@ -19,7 +19,7 @@ repair_setup $route(setup_margin)
 # The scan inputs are cut in the functional constraints, yet shift mode holds
 # them to 0 ps at the chain heads: their false path is lifted for this repair.
 unset_case_analysis [get_ports scan_en]
-reset_path -from [get_ports {scan_in[*]}]
+unset_path_exceptions -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin $route(hold_margin)
 set_false_path -from [get_ports {scan_in[*]}]
 set_case_analysis 0 [get_ports scan_en]
