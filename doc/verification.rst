@@ -43,9 +43,9 @@ bench checks so that a file read short is never taken for a pass.
    * - File
      - Contents
    * - ``tiles.hex``
-     - 9 tiles of 512 ingress beats, 128 bits a line
+     - 10 tiles of 512 ingress beats, 128 bits a line
    * - ``configs.hex``
-     - 19 sets of settings, 64 words of 16 bits each: 16 whitening entries,
+     - 20 sets of settings, 64 words of 16 bits each: 16 whitening entries,
        32 window coefficients, then shift, W0, M, margin and frac
    * - ``expected.hex``
      - 8 result beats for every pair of tile and settings, tile-major
@@ -93,6 +93,9 @@ dB above that noise.
    * - ``mixed_a``, ``mixed_b``
      - clutter and weather at random strengths and velocities, with noise
        floors 0 to 36 dB up
+   * - ``quiet``
+     - noise of 4 LSB rms in gates 0 to 5, weak echoes at Doppler bins 9 and
+       -11 in gate 6, and a DC offset of a few tens of LSB in gate 7 (below)
 
 The noise field of a result beat is 64 times the smallest bin of each
 sub-gate, summed over four sub-gates and shifted right by 10, so it reads 0
@@ -139,6 +142,36 @@ with values other than 0.
        pairs of M (raw 0 and 2 to 7) and W0 (1 or 4)
      - with the other sets, every pair of W and M in the fit table, and the
        exponent's saturation
+   * - ``quiet``
+     - as ``typical`` but shift 0
+     - the low bits of the FFT in the powers
+
+Most tiles are loud enough that the result beat, which drops 10 bits of the
+lane sums, cannot show an error in the last bit of a power, of an FFT product
+or of a fitted log value. The ``quiet`` tile is built to show such errors:
+
+* Without a power shift, a change of one LSB in an FFT output moves a power by
+  about twice the output's magnitude, which is some thousands here. The
+  generator draws the noise of each of gates 0 to 5 again until one of its
+  sub-gates has a twiddle product whose 14 dropped bits lie within 2 LSB
+  below the rounding step under the ``quiet`` settings. Gates 1 and 4 have
+  such a product in the imaginary part after stage 2, gates 2 and 3 in the
+  real part after stage 2, gate 5 in the imaginary part after stage 4 and
+  gate 0 in the real part after stage 4. Note that a flat window scales a
+  quiet input by exactly 64, so every product is a multiple of 64 and never
+  lands there. The Hann window avoids this.
+* In gate 6 the levels of the two echoes are stepped until, with the
+  ``wide`` settings, the fitted log power is -1 (one LSB below zero) at a
+  notch bin of every sub-gate in every pass, where E must give 0. The echo
+  at Doppler -11 is kept near 0.69 of the level at Doppler 9 in log units,
+  which holds the intercept of the parabola near zero for W = 4 and M = 8.
+* A DC offset puts all its power in bin 0, so with the ``wide`` settings the
+  neighbours of the notch are all 0, the fit is exactly 0 and every notch bin
+  is written as E(0) = 1. The offsets (23, -9), (-17, 21), (12, 31) and
+  (-25, 3) give bin 0 the powers 4 (I^2 + Q^2) after the shift of 22. Their
+  clutter sum is 12,280, which is 8 below a multiple of 1024, and a lane that
+  wrote 0 instead of 1 into its 2W + 1 = 9 notch bins would add 9 to it. So
+  the clutter field reads 11, and 12 after such an error in any one lane.
 
 The generator refuses to write vectors in which two sets that a run must tell
 apart give an equal result beat on the tiles used there.
@@ -230,11 +263,15 @@ of ``design_review.rst``.
      - R2-5
      - 19,200
    * - ``arithmetic``
-     - The wide clutter and clutter beside weather with the ``wide``
-       settings, then the extremes, zero and clutter tiles with ``saturate``,
-       and the extremes again with ``typical``.
+     - The wide clutter, clutter beside weather and the quiet tile with the
+       ``wide`` settings, the extremes, zero and clutter tiles with
+       ``saturate``, the extremes with ``typical``, then the quiet tile twice
+       with ``typical`` and once with ``quiet``. The slice drains before each
+       commit. With ``typical`` the quiet spectra stop after two or four
+       passes, and two lanes finish in the same cycle twice. One of the
+       held lanes then also meets a hand-off.
      - findings 3, 4
-     - 24,000
+     - 43,900
    * - ``commit``
      - Six tiles streaming with the egress ready 70 percent of the time. The
        ``alternate`` set is written and committed in the middle, a write
@@ -294,9 +331,59 @@ Running
 every run listed in ``design.json``, judging each by its last line. It also
 runs the same list in the simulator in four states, and its ``cases`` target
 runs the model's self-test and checks that the committed vectors are current.
-A full Verilator pass of the twelve runs takes about 3.5 seconds after a
+A full Verilator pass of the twelve runs takes about 3 seconds after a
 build of about 80 seconds, and the runs reach 99.6 percent of the RTL's lines
-and 99.4 percent of its branches.
+and of its branches. What they miss is the saturation of the lag-1 fields
+(below) and the default item of the lane's cosine table, which no index reaches.
+
+Mutants
+-------
+
+Sign-off draws mutants of the RTL and runs every bench run on each. Two
+survivors of the first draw are caught by the ``quiet`` tile in the
+``arithmetic`` run: an error of 2 in the dropped bits of the imaginary
+twiddle product after stage 2, and the sign test of the exponent moved by one
+LSB, which gives 2^28 - 1 instead of 0 for a fitted value of -1. Three
+survivors remain. No input at the ports can show them, and each stays listed
+here as a weakness of the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - ``cfi_lane.sv``, lane 0: ``res_valid`` inverted, instead of held,
+       while ``res_ready`` is low
+     - A held result drops for one cycle and comes back, because
+       ``res_ready`` follows ``res_valid``, and it is taken one cycle later.
+       It is neither lost nor changed, the sums of a gate do not depend on
+       the order of its results, and gates still leave in order, so only the
+       cycle of ``out_valid`` moves. ``interface.rst`` fixes no latency, and
+       the bench checks none. The same change in every lane passed every run
+       in a debug build, with the held lanes of ``arithmetic`` delayed by one
+       cycle.
+   * - ``cfi_lane_fit.sv``, lane 1: ``c`` loaded in every cycle of the solve
+       instead of at step 7
+     - The loads before step 7 are overwritten at step 7. After it, while
+       the fit waits at step 8 for the stop decision, the multiplier still
+       returns n12 x Sy, because the fit's operands stay at n12 and Sy after
+       step 4 and the sweep does not use the shared multiplier once the fit
+       has started. So every later load gives the same ``c``, and ``c`` is
+       read only from the start of the curve.
+   * - ``cfi_lane_fit.sv``, lane 2: ``threshold_neg`` loaded at the negative
+       edge without ``stepping``
+     - Outside stepping, ``negative_side`` is 0 (after a reset, a new
+       spectrum or the start of a curve) or ``position`` is 1, where the last
+       step leaves it. ``at_edge`` needs ``position`` = W + 1, which is at
+       least 2, so the extra load never happens.
+
+The last two are equivalent in every state that can be reached from reset,
+but the proof in sign-off does not settle within its time. A debug build with
+probes in the lanes confirmed over all twelve runs that the sweep never asked
+for the multiplier while a fit was at step 5 or later, and that ``at_edge``
+and ``negative_side`` were never both set outside stepping. The first is a
+gap of a bench that checks values and order but not cycle timing.
 
 Not covered
 -----------
@@ -311,9 +398,6 @@ The bench checks function at the ports. It does not cover:
 * the saturation of the lag-1 fields in the result beat, which no input can
   reach: with every bin at 2^28 - 1 where the weight is positive, four lanes
   give at most 21,344,127 after the shift, against a limit of 33,554,431;
-* a lane holding its result for a cycle because the integrator's port is
-  busy, which needs two lanes to finish in the same cycle or a lane to finish
-  in the cycle of a hand-off, and which no run has hit;
 * the lane's arithmetic corners beyond the vectors, which the lane's own unit
   test covers;
 * scan shift, clock-gate power saving and timing, which have their own

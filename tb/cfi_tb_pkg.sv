@@ -2,8 +2,8 @@
 package cfi_tb_pkg;
 
   // Case files in tests/cases
-  localparam int TILES = 9;
-  localparam int CONFIGS = 19;
+  localparam int TILES = 10;
+  localparam int CONFIGS = 20;
   localparam int TILE_BEATS = 512;
   localparam int CONFIG_WORDS = 64;
   localparam int GATES = 8;
@@ -19,6 +19,7 @@ package cfi_tb_pkg;
   localparam int TILE_ZERO = 6;
   localparam int TILE_MIXED_A = 7;
   localparam int TILE_MIXED_B = 8;
+  localparam int TILE_QUIET = 9;
 
   // Settings, in the generator's order
   localparam int CFG_DEFAULT = 0;
@@ -30,6 +31,7 @@ package cfi_tb_pkg;
   localparam int CFG_WIDE = 6;
   localparam int CFG_FIT_FIRST = 7;
   localparam int FIT_CONFIGS = 12;
+  localparam int CFG_QUIET = 19;
 
   // Register ring
   localparam logic [7:0] REG_ID = 8'h00;
@@ -101,6 +103,7 @@ package cfi_tb_pkg;
       TILE_ZERO: return "zero";
       TILE_MIXED_A: return "mixed_a";
       TILE_MIXED_B: return "mixed_b";
+      TILE_QUIET: return "quiet";
       default: return "unknown";
     endcase
   endfunction
@@ -114,7 +117,8 @@ package cfi_tb_pkg;
       CFG_ALTERNATE: return "alternate";
       CFG_SATURATE: return "saturate";
       CFG_WIDE: return "wide";
-      default: return (cfg >= CFG_FIT_FIRST && cfg < CONFIGS) ? $sformatf("fit sweep %0d", cfg - CFG_FIT_FIRST) : "mixed";
+      CFG_QUIET: return "quiet";
+      default: return (cfg >= CFG_FIT_FIRST && cfg < CFG_FIT_FIRST + FIT_CONFIGS) ? $sformatf("fit sweep %0d", cfg - CFG_FIT_FIRST) : "mixed";
     endcase
   endfunction
 

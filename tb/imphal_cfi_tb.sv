@@ -1044,26 +1044,46 @@ module imphal_cfi_tb;
     check_counters("malformed tiles");
   endtask
 
-  // Wide clutter against the W clamp, then saturation and extremes
+  // Wide clutter against the W clamp, saturation and extremes, then the low
+  // bits of quiet tiles. Each group drains before the next commit, because a
+  // tile that is still queued when the commit starts runs on the new settings.
   task automatic run_arithmetic();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     power_up();
     write_config(CFG_WIDE);
     commit_config();
     wait_commit_done();
     send(TILE_WIDE_CLUTTER);
     send(TILE_CLUTTER_WEATHER);
+    send(TILE_QUIET);
+    wait_drained("wide settings");
+
     write_config(CFG_SATURATE);
     commit_config();
     wait_commit_done();
     send(TILE_EXTREMES);
     send(TILE_ZERO);
     send(TILE_CLUTTER);
+    wait_drained("saturating settings");
+
     write_config(CFG_TYPICAL);
     commit_config();
     wait_commit_done();
     send(TILE_EXTREMES);
-    wait_drained("arithmetic");
+    wait_drained("typical settings");
+
+    // With these settings quiet spectra stop after two or four passes. In this
+    // tile two lanes then finish in the same cycle, and one held lane also
+    // meets a hand-off.
+    send(TILE_QUIET);
+    send(TILE_QUIET);
+    wait_drained("lanes finishing together");
+
+    write_config(CFG_QUIET);
+    commit_config();
+    wait_commit_done();
+    send(TILE_QUIET);
+    wait_drained("quiet settings");
   endtask
 
   // Every pair of notch half-width and neighbour count, one set a tile

@@ -12,6 +12,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 
 import cfi_model  # noqa: E402
+import datapath  # noqa: E402
+import lane  # noqa: E402
 import spectral  # noqa: E402
 
 HEADER = '// Made by tests/cases/gen_cases.py; edit the generator, not this file'
@@ -72,6 +74,7 @@ def identity():
 
 
 DEFAULT = config('default', identity(), [65535] * 32, 27, 2, 4, 16, 16)
+WIDE = config('wide', identity(), [65535] * 32, 22, 4, 8, 24, 0)
 
 # The reset-phase runs switch between the defaults and a set that differs in
 # one register of every group, so that a mix of the two shows in the results.
@@ -88,19 +91,32 @@ CONFIGS = [
     config('saturate', [32767, -32768, 32767, -32768, -32768, 32767, -32768, 32767,
                         32767, 32767, 32767, 32767, -32768, -32768, -32768, -32768],
            [65535] * 32, 0, 0, 15, 0, 255),
-    config('wide', identity(), [65535] * 32, 22, 4, 8, 24, 0),
+    WIDE,
 ]
+
+# Without a power shift the powers keep the low bits of the FFT, so a one-LSB
+# error in a twiddle product reaches the result beat.
+QUIET = config('quiet', whitening_matrix(1.0), window_hann(), 0, 2, 6, 24, 16)
 
 # The fit sweep takes the wide clutter through every pair of notch half-width
 # and neighbour count: W0 = 1 and 4 each grow over four passes, and raw M = 0
 # tests the lower clamp.
 FIT_SWEEP = [(m, w0) for m in (0, 2, 3, 4, 5, 6, 7) for w0 in (1, 4) if (m, w0) != (0, 4) and (m, w0) != (2, 1)]
 CONFIGS += [config('fit_m%d_w%d' % (m, w0), identity(), [65535] * 32, 20, w0, m, 8, 0) for m, w0 in FIT_SWEEP]
+CONFIGS.append(QUIET)
 
 # pairs of settings that the commit and reset runs must tell apart on a tile
 DISTINCT = [('default', 'default_b', 'mixed_a'), ('default', 'default_b', 'mixed_b'),
             ('typical', 'alternate', 'mixed_a'), ('typical', 'alternate', 'mixed_b'),
             ('typical', 'alternate', 'weather')]
+
+
+# A DC offset has all its power in bin 0, so with the wide settings the notch
+# neighbours are 0, the fit is 0 and every notch bin is written as E(0) = 1.
+# The sum of the four offsets' powers (4 (I^2 + Q^2) after the shift of 22) is
+# chosen to leave the gate's clutter sum less than 2W + 1 = 9 below a multiple
+# of 1024, so that a change in any single notch write shows in the beat.
+DC_OFFSETS = [(23, -9), (-17, 21), (12, 31), (-25, 3)]
 
 
 def gaussian_series(rng, power, centre, width):
@@ -212,6 +228,92 @@ def extremes_tile():
     return tile_from_gates(gates)
 
 
+def twiddle_remainders(samples, window):
+    """Fraction bits (mod 2^14) of every twiddle product in the FFT of one spectrum.
+
+    Returns (stage, part, remainder) triples, stage 1 for the twiddle after
+    butterfly stage 2 and 2 for the one after stage 4.
+    """
+    remainders = []
+    data = spectral.window(samples, window)
+    data = spectral.butterfly(data, 32, False)
+    data = spectral.butterfly(data, 16, True)
+    for stage, exponent_of, span, width in ((1, spectral.first_twiddle_exponent, 64, 24),
+                                            (2, spectral.second_twiddle_exponent, 16, 26)):
+        for position, (real, imag) in enumerate(data):
+            w_real, w_imag = spectral.twiddle(exponent_of(position), span)
+            remainders.append((stage, 'real', (real * w_real - imag * w_imag) % (1 << 14)))
+            remainders.append((stage, 'imag', (real * w_imag + imag * w_real) % (1 << 14)))
+        data = spectral.rotate(data, exponent_of, span, width)
+        if stage == 1:
+            data = spectral.butterfly(data, 8, False)
+            data = spectral.butterfly(data, 4, True)
+    return remainders
+
+
+def rounding_gate(rng, cfg, stage, part):
+    """Quiet noise in one gate, drawn again until one of its sub-gates has a
+    twiddle product of the given stage and part within 2 LSB below the
+    rounding step, where an error in the product's low bits changes the
+    rounded value.
+    """
+    coef = [cfi_model.signed16(c) for c in cfg['coef']]
+    while True:
+        gate = gate_samples(rng, [], 4 / NOISE_RMS)
+        beats = [cfi_model.pack_beat([(quantize(gate[sub][pulse].real), quantize(gate[sub][pulse].imag))
+                                      for sub in range(4)]) for pulse in range(64)]
+        whitened = [datapath.whiten(beat, coef) for beat in beats]
+        for sub in range(4):
+            series = [whitened[pulse][sub] for pulse in range(64)]
+            for product in twiddle_remainders(series, cfg['window']):
+                if product[:2] == (stage, part) and product[2] in (8190, 8191):
+                    return gate
+
+
+def tone_series(tones):
+    """One sub-gate's pulse series from (Doppler bin, amplitude, phase) tones."""
+    series = []
+    for pulse in range(64):
+        value = sum(amplitude * cmath.exp(1j * (2 * math.pi * k * pulse / 64 + phase))
+                    for k, amplitude, phase in tones)
+        series.append(value)
+    return series
+
+
+def notch_edge_gate(rng, cfg):
+    """Weak echoes at Doppler 9 and -11, levelled so that the fit lies one LSB
+    below zero at a notch bin in every pass, where the exponent must give 0.
+
+    With a flat window and no whitening a tone of amplitude A has the power
+    2^24 A^2 >> shift. The Doppler -11 level is stepped one log unit at a time
+    around 0.69 of the Doppler 9 level, which keeps the parabola's intercept
+    near zero for W = 4 and M = 8.
+    """
+    width = lane.clamp(cfg['w0'], lane.W_MIN, lane.W_MAX)
+
+    def amplitude(log_value):
+        exponent, fraction = divmod(log_value, 256)
+        power = (2 ** exponent) * (1 + (fraction + 0.5) / 256)
+        return math.sqrt(power * 2 ** cfg['shift'] / 2 ** 24)
+
+    gate = []
+    while len(gate) < 4:
+        phases = [rng.uniform(0, 2 * math.pi) for _ in range(2)]
+        near = rng.randrange(3000, 4200)
+        for far in range(int(0.69 * near) - 30, int(0.69 * near) + 30):
+            series = tone_series([(9, amplitude(near), phases[0]), (-11, amplitude(far), phases[1])])
+            samples = [(quantize(value.real), quantize(value.imag)) for value in series]
+            powers = spectral.spectrum(samples, cfg['window'], cfg['shift'])
+            trace = []
+            lane.lane(powers, cfg['w0'], cfg['m'], cfg['margin'], cfg['frac'], trace=trace)
+            below = [p for p in trace if -1 in [lane.curve((p['a'], p['b'], p['c']), k)
+                                                 for k in range(-width, width + 1)]]
+            if len(below) == len(trace) and trace[-1]['width'] == width:
+                gate.append(series)
+                break
+    return gate
+
+
 def make_tiles():
     rng = random.Random(20240611)
     tiles = []
@@ -261,6 +363,16 @@ def make_tiles():
             gates.append(components)
             scales.append(2.0 ** rng.randrange(7))
         tiles.append((name, scenario_tile(rng, gates, scales)))
+
+    # quiet noise, then notch values of -1 and 0 under the wide settings
+    targets = [(1, 'imag'), (1, 'real'), (2, 'imag'), (2, 'real')]
+    noise = [rounding_gate(rng, QUIET, *targets[gate % 4]) for gate in range(6)]
+    # In this order, lanes finish in the same cycle under the typical settings,
+    # which the arithmetic run relies on to make a lane hold its result.
+    gates = [noise[index] for index in (3, 4, 5, 1, 0, 2)]
+    gates.append(notch_edge_gate(rng, WIDE))
+    gates.append([[complex(i, q)] * 64 for i, q in DC_OFFSETS])
+    tiles.append(('quiet', tile_from_gates(gates)))
     return tiles
 
 
