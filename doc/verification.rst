@@ -307,7 +307,12 @@ of ``design_review.rst``.
        from 8 cycles on; eight ring resets across the phases of a commit, each
        followed by a tile that must use the old or the new set; four ring
        resets during the reload after a core reset; and a final commit that
-       must load what the ring holds.
+       must load what the ring holds. Eight more ring resets cut a passing
+       frame after 0 to 7 of its bytes have left, in four cases with a second
+       frame back to back, and the bench checks that those bytes are the head
+       of the correct reply, that the output is idle during the reset and
+       nothing of either frame comes out after it, and that the next frame is
+       answered.
      - findings 5, R2-3
      - 59,300
 

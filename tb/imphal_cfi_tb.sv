@@ -507,8 +507,14 @@ module imphal_cfi_tb;
   logic [55:0] tx_frames[$];
   int          tx_lengths[$];
   int          tx_index = 0;
+  bit          ring_tracing = 1'b0;
+  logic [8:0]  ring_trace[$];
 
   always @(posedge ring_clk) begin
+    if (ring_tracing) begin
+      ring_trace.push_back({ring_out_frame, ring_out_data});
+    end
+
     if (!ring_rst_n) begin
       ring_reset_age++;
       ring_released_age = 0;
@@ -1275,6 +1281,115 @@ module imphal_cfi_tb;
     end
   endtask
 
+  // A ring reset while a frame passes. Counting ring edges from the start,
+  // byte 0 of the frame is taken at edge 4 and leaves for the edge-5 sample,
+  // and the pin falls after edge cut, so the reset acts once cut bytes have
+  // left, or two fewer where the synchronizer is quicker. An odd cut sends a
+  // second frame back to back, which the reset must swallow whole.
+  task automatic ring_reset_in_frame(int cut, int low_cycles);
+    logic [55:0] frames[$];
+    logic [55:0] expected;
+    logic [55:0] next_frame;
+    logic [55:0] reply;
+    logic [8:0]  sample;
+    bit          answered;
+    bit          ended;
+    int          next_edge;
+    int          position;
+    int          seen;
+    string       what;
+
+    what = $sformatf("ring reset %0d bytes into a frame", cut);
+    if (cut % 2 == 1) begin
+      frames.push_back({32'h5a5a_0011, REG_SHIFT, CMD_WRITE, 8'd3});
+      frames.push_back({32'd9, REG_SHIFT, CMD_WRITE, 8'd1});
+      expected = {32'h5a5a_0011, REG_SHIFT, CMD_WRITE, 8'd2};
+    end else if (cut % 4 == 0) begin
+      frames.push_back({32'd0, REG_ID, CMD_READ, 8'd1});
+      expected = {ID_VALUE, REG_ID, CMD_READ | 8'h80, 8'd0};
+    end else begin
+      frames.push_back({32'd9, REG_SHIFT, CMD_WRITE, 8'd1});
+      expected = {32'd9, REG_SHIFT, CMD_WRITE | 8'h80, 8'd0};
+    end
+
+    // the next frame follows one idle cycle after the last, and comes no
+    // earlier than the first cycle after the slowest release
+    next_edge = 5 + FRAME_BYTES * frames.size();
+    if (next_edge < cut + low_cycles + 7) begin
+      next_edge = cut + low_cycles + 7;
+    end
+    next_frame = {32'd0, REG_SHIFT, CMD_READ, 8'd1};
+
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.2);
+    ring_trace.delete();
+    ring_tracing = 1'b1;
+    fork
+      begin
+        #(RING_PERIOD_NS * 2);
+        foreach (frames[index]) begin
+          tx_frames.push_back(frames[index]);
+          tx_lengths.push_back(FRAME_BYTES);
+        end
+      end
+      begin
+        #(RING_PERIOD_NS * cut);
+        pulse_ring_reset(RING_PERIOD_NS * low_cycles);
+      end
+      begin
+        #(RING_PERIOD_NS * (next_edge - 2));
+        ring_transfer(next_frame, reply, answered);
+      end
+    join
+    ring_tracing = 1'b0;
+
+    // the head of the right frame, then idle until the next frame
+    seen = 0;
+    ended = 1'b0;
+    for (int edge_index = 1; edge_index <= next_edge; edge_index++) begin
+      sample = ring_trace[edge_index - 1];
+      position = edge_index - 5;
+      if ($isunknown(sample)) begin
+        fail($sformatf("%s: ring output unknown at edge %0d", what, edge_index));
+        break;
+      end
+      if (edge_index >= cut + 5 && edge_index <= cut + low_cycles + 5 && sample != 9'd0) begin
+        fail($sformatf("%s: ring output %0d, %02h during the reset at edge %0d", what, sample[8], sample[7:0], edge_index));
+        break;
+      end
+      if (sample[8]) begin
+        if (ended || position >= FRAME_BYTES) begin
+          fail($sformatf("%s: byte %02h left at edge %0d, after the frame was cut", what, sample[7:0], edge_index));
+          break;
+        end
+        if (position < 0) begin
+          fail($sformatf("%s: byte %02h left at edge %0d, before the frame", what, sample[7:0], edge_index));
+          break;
+        end
+        if (sample[7:0] != expected[8 * position +: 8]) begin
+          fail($sformatf("%s: byte %0d left as %02h, expected %02h", what, position, sample[7:0],
+                         expected[8 * position +: 8]));
+          break;
+        end
+        seen++;
+      end else if (position >= 0) begin
+        ended = 1'b1;
+      end
+    end
+    if (seen < cut - 2 || seen > cut) begin
+      fail($sformatf("%s: %0d bytes left before the reset", what, seen));
+    end
+
+    if (!answered) begin
+      fail($sformatf("%s: no reply to the next frame", what));
+    end else begin
+      check_reply(next_frame, reply, 1'b1, $sformatf("%s, next frame", what));
+      if (reply[55:24] != config_value(CFG_DEFAULT, REG_SHIFT)) begin
+        fail($sformatf("%s: SHIFT reads %08h afterwards", what, reply[55:24]));
+      end
+    end
+  endtask
+
   // Ring resets in traffic and at every phase of a commit
   task automatic run_ring_reset();
     real offsets [8] = '{6.5, 7.7, 8.3, 8.9, 9.6, 10.4, 11.5, 13.2};
@@ -1313,6 +1428,12 @@ module imphal_cfi_tb;
         fail($sformatf("no reply to a frame %0d cycles after a ring reset", delay + 2));
       end
     end
+
+    // frames cut after 0 to 7 bytes have left
+    for (int cut = 0; cut < 8; cut++) begin
+      ring_reset_in_frame(cut, 3 + cut % 3);
+    end
+
     expect_register(REG_SHIFT, config_value(CFG_DEFAULT, REG_SHIFT), "after a ring reset");
     expect_register(REG_LANE, config_value(CFG_DEFAULT, REG_LANE), "after a ring reset");
     expect_register(REG_COEF + 8'd3, config_value(CFG_DEFAULT, REG_COEF + 8'd3), "after a ring reset");
