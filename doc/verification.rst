@@ -200,7 +200,7 @@ Besides the data, every run checks:
   ``rst_n`` falls until 18 edges after it rises, and never unknown once a
   reset has acted;
 * that the ring output is idle and 0 during a ring reset, that every frame
-  comes back whole, with its hop count decremented and the command marked
+  that no ring reset cuts comes back whole, with its hop count decremented and the command marked
   done by this slice, and that reads and writes return what the register map
   says;
 * the three counters against the bench's own counts since the last core
