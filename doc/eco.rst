@@ -1,0 +1,166 @@
+I/O change order
+================
+
+The north neighbour of Imphal-CFI has a new floorplan that still awaits its
+owner's approval, so the base revision is built without it and the change is
+delivered as a script on the base revision's routed database. The change order
+asks for two things:
+
+* the egress group (``out_data[0..127]``, ``out_tag[0..7]``, ``out_last``,
+  ``out_valid``, ``out_ready``) moves 40 um east on the north edge, in the
+  same order;
+* the ingress input delay rises from 360 to 450 ps and the egress output delay
+  from 360 to 495 ps. ``in_ready`` and ``out_ready`` keep 360 ps.
+
+The new budgets stand in ``constraints/eco/func.sdc``, and
+``doc/constraints.rst`` derives what they leave of a port path. The base
+layout prepared for the change from its first floorplan: the edge east of the
+egress group is kept free, and every north port has a register next to its
+pin, so a port path is a flop, at most a few buffers and the wire to the pin.
+
+What the revision may change
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Clock tree
+     - Frozen: no clock buffer, clock gate or clock net added, removed,
+       resized or moved, and no register resized or moved
+   * - Registers
+     - No new flops
+   * - SRAMs and every pin outside the egress group
+     - Where the base put them
+   * - Standard cells
+     - At most 2% added, resized or moved
+   * - Function
+     - Equal to the frozen RTL
+
+How the script works
+--------------------
+
+``make eco`` copies the base's routed and filled database
+(``build/imphal_cfi/final.odb``) and its extraction into
+``build/imphal_cfi_eco/``, because the base flow may rewrite its own folder
+while the change order runs. ``eco/eco.tcl`` then runs in the router:
+
+#. It opens the base with the change order's constraints and the base's
+   extraction, and writes the slack of every north port at the SS and FF
+   corners (``reports/eco_ports_base.tsv``).
+#. It finds the clock network from the clock ports through buffers,
+   inverters and clock gates down to the register and SRAM clock pins, and
+   marks every net, cell and sink of it ``dont_touch``. Sinks are included
+   because resizing a register makes the router take up its clock net again.
+#. It moves each egress pin east on its M5 track. 40 um is 833.3 tracks of
+   48 nm, so every pin moves 833 tracks (39.984 um). Layer, pin size, pitch
+   and order stay as they were, and the group ends at 224.6 um.
+#. It destroys the old wires of the 139 moved nets, routes them again
+   globally and in detail, extracts, and times the ports again
+   (``reports/eco_ports_moved.tsv``).
+#. Only if a north port now misses its budget does it repair: fill is
+   removed, the router adds buffers and swaps threshold voltages on data nets
+   (the hook in ``tools/``), every start cell that kept its master is locked
+   during legalization so that only new cells move, the changed nets are
+   routed, and the rows are filled again.
+#. It runs the antenna and full rule checks, writes ``eco.odb``, ``eco.def``,
+   the netlist ``eco.v``, ``eco.sdc`` and ``eco.spef``, the timing summary
+   and the final port table ``reports/eco_ports.tsv``.
+#. It compares every standard cell and the clock network with the base and
+   writes ``reports/eco_touched.txt``. It stops with an error if any clock
+   cell, sink, net connection or clock wire length changed.
+
+The GDS is streamed from ``eco.def`` by the same merge as the base
+(``flow/gds.py``).
+
+One step needs a word of warning. The detailed router moves wires that are in
+the way of the nets it routes, and on the first run it shifted two clock leaf
+wires next to the new egress routes at their pin access. During each
+detailed route the script therefore marks the clock nets special, which makes
+their wires fixed obstacles, and clears the mark afterwards.
+
+Upsizing is left out of the repair on purpose. The ASAP7 Liberty files carry
+no footprints, so a larger drive is a wider cell that legalization pushes
+aside, and each such cell counts as moved against the frozen placement.
+Buffers are new cells and may be placed freely, and a threshold-voltage swap
+keeps the cell's width.
+
+What is checked
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it holds
+   * - Budgets and touched cells
+     - ``make eco-check``
+     - ``scripts/check_eco.py`` reads ``constraints/eco/func.sdc`` and fails
+       unless every ingress data port has exactly one maximum input delay of
+       450 ps and every egress data port one maximum output delay of 495 ps.
+       It fails on any north port whose setup or hold slack in
+       ``eco_ports.tsv`` is negative or missing at either corner, and counts
+       the standard cells that were added, resized, moved or removed between
+       the base DEF and ``eco.def`` against 2%.
+   * - The same check on damaged inputs
+     - ``make eco-check-selftest``
+     - A 360 ps ingress delay on one port, the egress delay left out, one port
+       at -1 ps, and 2.5% of the cells moved by one site must each fail.
+   * - Equivalence with the RTL
+     - ``make eco-equivalence``
+     - The equivalence job of the base (``tools/equivalence.sh``) on
+       ``eco.v``, with the base's synthesis stages as hints and ``scan_en``
+       held at 0.
+   * - Sign-off
+     - ``make eco-signoff``
+     - ``signoff/imphal_cfi_eco.toml``, which includes the locked limits and
+       adds the ``[frozen]`` table and the touched-cell goal.
+   * - Port timing on the sign-off extraction
+     - ``make eco-timing``
+     - The sign-off run with ``--only slack,clocks,sdc``.
+
+The locked limits give every north port a budget of at least 360 ps, and
+that entry binds first, so sign-off accepts the change order's 450 and 495 ps
+without holding the SDC to them. The exact budgets are therefore held by the
+project's own check above.
+
+The ``[frozen]`` table starts from ``build/imphal_cfi/final.def`` and keeps
+the ports, the logic, the clock tree, the placement, the pins and their order
+and the outline. Only the pins of ``out_*`` are excepted. Fill and decap are
+not start cells, so refilling does not count against the placement. The goal
+``eco_touched_pct`` bounds the sign-off command's own count of added, resized
+and moved cells over the placed cells to 2%.
+
+Running it
+----------
+
+.. code-block:: text
+
+   make final                 # the base revision, if it is not built yet
+   make eco                   # the script, then the GDS
+   make eco-check eco-check-selftest eco-equivalence
+   make eco-signoff
+
+``ECO_BASE`` points the script at another routed base folder, and
+``signoff run signoff/imphal_cfi_eco.toml -D base=FOLDER`` judges the result
+against it. ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (ps, both 0) set the
+port slack below which the repair runs. A larger setup margin is only useful
+to exercise the repair, since the router then works on every endpoint under
+it and not only on the ports.
+
+Results and open items
+----------------------
+
+``runs/eco_first.rst`` records the deciding run: the base commit, the port
+slack before and after, the touched cells, the equivalence result and which
+sign-off checks were run. On the base revision of that record the move cost
+the worst egress port about 55 ps at SS, all north ports kept positive slack
+under the new budgets, and no cell had to change.
+
+The script has not been tried on a base whose ports fail after the move.
+Its repair branch has only been run with a forced margin, and in that run it
+did not lift the worst egress path, whose cost is the longer wire behind the
+port buffer. If a later base leaves an egress port short, buffering that wire
+is the next step.
