@@ -130,6 +130,7 @@ clean-flow:
 
 # Targets of other parts of the project
 -include scripts/checks.mk
+-include scripts/eco.mk
 -include tools/bench.mk
 -include tools/scan.mk
 

@@ -9,3 +9,4 @@ run,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,slvt_pct,recor
 8,3,final,11.8,0.0,9.8,-,-,13112.8,90052,0.0,
 9,3,route,11.8,0.0,10.7,1,0,12925.0,88052,0.0,
 9,3,final,16.9,0.0,9.6,-,-,12925.0,88052,0.0,05_first_signoff.rst
+10,3,eco,16.9,0.0,9.6,-,0,12925.0,88052,0.0,eco_first.rst

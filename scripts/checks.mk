@@ -63,9 +63,10 @@ ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 # Every level to GDS, then the whole sign-off run and the project's own checks
-SIGNOFF_STEPS ?= signoff-whole xreset scan-shift signoff-floorplan signoff-slvt
+SIGNOFF_STEPS ?= signoff-whole xreset scan-shift signoff-floorplan signoff-slvt \
+                 eco-check eco-check-selftest eco-equivalence eco-signoff
 .PHONY: signoff signoff-whole signoff-floorplan signoff-slvt
-signoff: final views
+signoff: final views eco
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 signoff-whole:
