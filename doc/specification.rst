@@ -397,18 +397,113 @@ edge.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, vertical M5 and horizontal M6 straps at a 5.4 um
-pitch, vertical M7 straps every 21.6 um, horizontal M8 straps every 21.6 um and
-vertical M9 straps every 32.4 um. M6 and M8 both run horizontally in ASAP7, so
-the M7 straps are what joins them. A pair of M7 straps every 21.6 um takes
-about 20 of the 337 M7 tracks in that span, which leaves M7 to signals. VDD and
-VSS are pinned on the M9 straps. Every SRAM gets M5 straps at 2.16 um across
-its M4 supply pins.
+The grid brings the supply from the M9 straps, which are the block's VDD and
+VSS pins, down to the cell rails and the SRAM pins. M8 and M9 carry nothing but
+power, so their straps are dense. M5 to M7 also carry signals, so their straps
+are as sparse as the drop allows.
 
-The static drop limit is 3% of the supply on each rail (21 mV at the typical
-corner's 0.7 V). At full rate the SRAMs draw 16 x 2.5 mW for the banks and
-1 mW for each of the other four, 44 mW at three lanes, which is the densest
-current in the block.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width, um
+     - Pitch per net, um
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - joins the rails to M6 through V2 to V4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - mesh with M5
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - joins M6 to M8, which run the same way
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - joins M7 to M9
+   * - M9
+     - vertical
+     - 1.6
+     - 5.4
+     - spreads the current from the bumps, block pins
+
+The SRAMs have grids of their own over their outline and a 0.27 um halo,
+because they draw most of the current from a small area. M5 straps of 0.312 um
+at 2.16 um cross the M4 supply pins of every SRAM. These take five V5 cuts
+each, where the core's 0.12 um straps take two. M7 straps lead the current
+from M6 straight up to M8, at 4.32 um over the banks and at 2.16 um over the
+other SRAMs, so no SRAM current runs far on M6. The lane SRAMs (6 um tall) and
+the register file (16.8 um) would meet only one or three core M6 straps of
+each net, so they also get M6 straps of their own at 2.16 um. The 42 um tall
+banks are crossed by eight core M6 straps of each net, which is enough. Rows
+end 1.08 um short of a macro, and the core M5 strap nearest to a row's end can
+fall into that gap. The grid then adds a strap at the rail's end, which would
+otherwise be fed from one side only.
+
+The vias between M6 and M7 have a cut pitch of 0.078 um, and those between M8
+and M9 of 0.114 um, because the default arrays break the cut spacing rules of
+the DRC deck. An M7 pair every 10.8 um blocks about 22 of the 169 M7 tracks in
+that span. The SRAM grids block about a third of the M7 tracks over the banks
+and two thirds over the smaller SRAMs. Signals use less than a tenth of M7.
+
+Supply feed
+~~~~~~~~~~~
+
+We assume that the chip is flip-chip mounted and that its micro-bumps lie on
+a 40.95 um grid, six by three over each slice, with VDD and VSS alternating in
+a checkerboard. Each bump lands on a 16 um pad that connects to the M9 straps
+of its net lying wholly under it, which is two or three straps. The drop is
+judged with the current fed at those straps, at the pad's centre and 6 um
+either side of it (``[power]`` in ``signoff/imphal_cfi.toml``, 75 points per
+net). The drop in the bumps, the package and the chip's own wiring above M9
+comes on top and belongs to the chip's budget.
+
+Drop budget
+~~~~~~~~~~~
+
+The static drop limit is 3% of the supply on each rail, 21 mV at the typical
+corner's 0.7 V. On the bench's workload the block draws 126 mW, 180 mA on each
+rail. Sign-off counts each SRAM at its Liberty power (about 3 mW) plus the
+limits' 2.5 mW for a bank and 1 mW for each other SRAM, so the SRAMs draw
+105 mW. A bank draws 8 mA, and the bank field as a whole about 130 mA over
+116 x 84 um, or 13 uA per um2, twice the block's average. That is where the
+drop is largest.
+
+Most of the drop is spent in spreading the current from the bumps on M8 and
+M9. At 1.6 um in 5.4 um, each of the two layers gives each net 30% of its
+area, about 1.35 ohm a square at the kit's 0.4 ohm a square. A bump in the
+bank field serves 2 x 40.95^2 = 3,350 um2, which is 44 mA there. Spreading
+that current from the 16 um pad to the edge of a circle of the same area
+(33 um radius) costs about 44 mA x 1.35 ohm / 2 pi x (ln(33 / 8) - 1/2), or
+9 mV. The worst cells lie in the bank field under a bump of the other net,
+where the nearest bumps of their own net are 41 um away. The 1 um spacing that
+the deck requires between wide M8 or M9 straps keeps each net below a third of
+either layer, so wider straps would gain little.
+
+Below M8 a bank's 8 mA passes 31 V5 vias of five cuts at 11.8 ohm (0.6 mV),
+then at most about 2 um of M6 at 1.3 ohm per um to the bank's M7 (about
+1 mV). In logic the current density is a tenth of the banks', so the core M5,
+M6 and M7 pitches add little. The single-cut stacks from the rails to M5
+(46 ohm each) and the rails themselves add a few mV where a row is fed from one
+strap only, which is what the rail-end straps avoid.
+
+With this feed the worst static drop is 1.54% on VDD and 1.56% on VSS
+(``runs/04_power_grid.rst``). The SRAMs' power is an estimate, so these
+figures are estimates too.
 
 Port budgets
 ------------

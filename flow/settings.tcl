@@ -40,15 +40,22 @@ set pdn(m5_pitch)             5.4
 set pdn(m6_width)             0.288
 set pdn(m6_spacing)           0.096
 set pdn(m6_pitch)             5.4
-# M7 pairs every 21.6 um block about 20 of the 337 M7 tracks in that span
+# An M7 pair every 10.8 um blocks about 22 of the 169 M7 tracks in that span
 set pdn(m7_width)             0.544
-set pdn(m7_pitch)             21.6
+set pdn(m7_pitch)             10.8
+# M8 and M9 carry only power. Straps this wide need 1 um between them.
 set pdn(m8_width)             1.6
-set pdn(m8_pitch)             21.6
+set pdn(m8_pitch)             5.4
 set pdn(m9_width)             1.6
-set pdn(m9_pitch)             32.4
-set pdn(ram_m5_width)         0.12
+set pdn(m9_pitch)             5.4
+set pdn(v6_cut_pitch)         0.078
+set pdn(v8_cut_pitch)         0.114
+set pdn(bank_m7_pitch)        4.32
+# SRAM M5 straps 0.312 um wide take five V5 cuts where the core's take two
+set pdn(ram_m5_width)         0.312
 set pdn(ram_m5_pitch)         2.16
+set pdn(ram_m6_pitch)         2.16
+set pdn(ram_m7_pitch)         2.16
 
 # Taps and routing layers
 set taps(distance)            25

@@ -10,3 +10,7 @@ run,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,slvt_pct,recor
 9,3,route,11.8,0.0,10.7,1,0,12925.0,88052,0.0,
 9,3,final,16.9,0.0,9.6,-,-,12925.0,88052,0.0,05_first_signoff.rst
 10,3,eco,16.9,0.0,9.6,-,0,12925.0,88052,0.0,eco_first.rst
+11,3,route,13.6,0.0,10.4,4,0,12939.2,88213,0.0,
+11,3,final,21.1,0.0,9.1,-,-,12939.2,88213,0.0,04_power_grid.rst
+12,3,route,11.5,0.0,10.2,6,0,12914.6,88157,0.0,
+12,3,final,14.4,0.0,9.5,-,-,12914.6,88157,0.0,04_power_grid.rst
