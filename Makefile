@@ -69,7 +69,7 @@ $(eval $(call layout_stage,floorplan,$(FLOORPLAN_TCL),floorplan macros pins pdn 
 $(eval $(call layout_stage,place_global,flow/place_global.tcl flow/scan_stitch.tcl,place scan route,floorplan.odb))
 $(eval $(call layout_stage,place_repair,flow/place_repair.tcl,place,place_global.odb))
 $(eval $(call layout_stage,place,flow/place_detail.tcl flow/report_timing.tcl,place,place_repair.odb))
-$(eval $(call layout_stage,cts,flow/cts.tcl flow/report_timing.tcl,cts place,place.odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl flow/sram_clock.tcl flow/report_timing.tcl,cts place,place.odb))
 $(eval $(call layout_stage,route,flow/route.tcl flow/report_timing.tcl,route cts,cts.odb))
 $(eval $(call layout_stage,final,flow/final.tcl flow/report_timing.tcl,final route,route.odb))
 

@@ -78,7 +78,12 @@ set cts(buffers)              {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_
 set cts(root_buffer)          BUFx12_ASAP7_75t_L
 set cts(max_skew)             30
 set cts(sram_advance_ff)      40
+# Lane 2's SRAM lost 0.4 ps of a 40 ps lead to legalization and hold repair
+set cts(sram_advance_margin)  5
 set cts(sram_clock_buffer)    BUFx4_ASAP7_75t_L
+# Below a clock gate that drives an SRAM: the buffer that delays its flops
+set cts(sram_gate_buffer)     BUFx8_ASAP7_75t_L
+set cts(sram_gate_buffers)    3
 set cts(hold_margin)          10
 set cts(setup_margin)         0
 

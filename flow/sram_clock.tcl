@@ -3,8 +3,16 @@
 # Each SRAM clock pin gets a buffer of its own, which keeps its large load off
 # the tree. The buffer starts on the leaf net of the nearest flops of the same
 # tree and climbs the tree one buffer at a time until the pin leads the mean of
-# those flops by cts(sram_advance_ff) at the fast corner. Fast-corner arrivals
+# those flops by cts(sram_advance_ff) at the fast corner, plus
+# cts(sram_advance_margin) for what placement and hold repair take back. Fast-corner arrivals
 # are the earliest of the two corners loaded.
+#
+# An SRAM behind a clock gate stops climbing at the gate's output, where its
+# lead is only the depth of the gated subtree. A buffer then goes in below the
+# gate, which takes every load of the gate but the SRAM clock buffers, and the
+# gate's own clock input climbs one buffer up the tree. The flops below the
+# gate keep about the arrival they had, and the SRAM gains the new buffer's
+# delay. The netlist gains buffers alone, so the gated clock is unchanged.
 
 set block [ord::get_db_block]
 
@@ -109,17 +117,76 @@ proc lead {entry} {
   return [expr {$sum / max([llength $near], 1) - [earliest $iterm]}]
 }
 
-for {set round 0} {$round < 6} {incr round} {
+# A buffer below the clock gate that drives the net of $input, for every load
+# but the SRAM clock buffers. Returns 0 where the driver is no clock gate or
+# the gate has had cts(sram_gate_buffers) such buffers.
+proc split_gate {input} {
+  global cts
+  set block [ord::get_db_block]
+  set net [$input getNet]
+  set driver [driver_iterm $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  set gate [$driver getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    return 0
+  }
+  set count [expr {[dict exists $::sram_gate_splits [$gate getName]] ?
+                   [dict get $::sram_gate_splits [$gate getName]] : 0}]
+  if {$count >= $cts(sram_gate_buffers) || [dict exists $::sram_round_splits [$gate getName]]} {
+    return 0
+  }
+  dict set ::sram_round_splits [$gate getName] 1
+  dict set ::sram_gate_splits [$gate getName] [incr count]
+  set name "sram_gate_delay_[incr ::sram_gate_buffers]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(sram_gate_buffer)] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    if {[string match sram_clock_* [[$load getInst] getName]]} continue
+    $load disconnect
+    $load connect $output
+  }
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $output
+    }
+  }
+  set clock [$gate findITerm CLK]
+  set parent [parent_net [$clock getNet]]
+  if {$parent ne ""} {
+    $clock disconnect
+    $clock connect $parent
+  }
+  return 1
+}
+
+set ::sram_gate_splits [dict create]
+set ::sram_gate_buffers 0
+for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   set moved 0
+  # a gate gets one buffer a round; its other SRAM pins are judged next round
+  set ::sram_round_splits [dict create]
   foreach entry $chosen {
-    if {[lead $entry] >= $cts(sram_advance_ff)} continue
+    if {[lead $entry] >= $cts(sram_advance_ff) + $cts(sram_advance_margin)} continue
     set input [lindex $entry 1]
     set parent [parent_net [$input getNet]]
-    if {$parent eq ""} continue
-    $input disconnect
-    $input connect $parent
-    incr moved
+    if {$parent ne ""} {
+      $input disconnect
+      $input connect $parent
+      incr moved
+    } elseif {[split_gate $input]} {
+      incr moved
+    }
   }
   if {$moved == 0} break
 }
+puts "buffers below clock gates for SRAM leads: $::sram_gate_buffers"
+
