@@ -72,6 +72,34 @@ from = ["u_config_sync.status_hold"]
 to = ["u_config_sync.ring_tiles_*", "u_config_sync.ring_gates_sent"]
 reason = "the core holds the status word still from raising the status request until the synchronized acknowledge, and the ring takes it only while the synchronized request is high"
 
+# Supply feed: the chip's micro-bumps at 40.95 um, six by three over the slice,
+# VDD and VSS alternating. Each bump's 16 um pad reaches the M9 straps of its
+# net that lie wholly under it, here sampled at the pad's centre and 6 um
+# either side.
+[power]
+sources.VDD = [
+  ["M9", 15.93, 14.475], ["M9", 15.93, 20.475], ["M9", 15.93, 26.475], ["M9", 21.33, 14.475], ["M9", 21.33, 20.475], ["M9", 21.33, 26.475], ["M9", 26.73, 14.475], ["M9", 26.73, 20.475], ["M9", 26.73, 26.475],
+  ["M9", 96.93, 14.475], ["M9", 96.93, 20.475], ["M9", 96.93, 26.475], ["M9", 102.33, 14.475], ["M9", 102.33, 20.475], ["M9", 102.33, 26.475], ["M9", 107.73, 14.475], ["M9", 107.73, 20.475], ["M9", 107.73, 26.475],
+  ["M9", 177.93, 14.475], ["M9", 177.93, 20.475], ["M9", 177.93, 26.475], ["M9", 183.33, 14.475], ["M9", 183.33, 20.475], ["M9", 183.33, 26.475], ["M9", 188.73, 14.475], ["M9", 188.73, 20.475], ["M9", 188.73, 26.475],
+  ["M9", 59.13, 55.425], ["M9", 59.13, 61.425], ["M9", 59.13, 67.425], ["M9", 64.53, 55.425], ["M9", 64.53, 61.425], ["M9", 64.53, 67.425],
+  ["M9", 140.13, 55.425], ["M9", 140.13, 61.425], ["M9", 140.13, 67.425], ["M9", 145.53, 55.425], ["M9", 145.53, 61.425], ["M9", 145.53, 67.425],
+  ["M9", 221.13, 55.425], ["M9", 221.13, 61.425], ["M9", 221.13, 67.425], ["M9", 226.53, 55.425], ["M9", 226.53, 61.425], ["M9", 226.53, 67.425], ["M9", 231.93, 55.425], ["M9", 231.93, 61.425], ["M9", 231.93, 67.425],
+  ["M9", 15.93, 96.375], ["M9", 15.93, 102.375], ["M9", 15.93, 108.375], ["M9", 21.33, 96.375], ["M9", 21.33, 102.375], ["M9", 21.33, 108.375], ["M9", 26.73, 96.375], ["M9", 26.73, 102.375], ["M9", 26.73, 108.375],
+  ["M9", 96.93, 96.375], ["M9", 96.93, 102.375], ["M9", 96.93, 108.375], ["M9", 102.33, 96.375], ["M9", 102.33, 102.375], ["M9", 102.33, 108.375], ["M9", 107.73, 96.375], ["M9", 107.73, 102.375], ["M9", 107.73, 108.375],
+  ["M9", 177.93, 96.375], ["M9", 177.93, 102.375], ["M9", 177.93, 108.375], ["M9", 183.33, 96.375], ["M9", 183.33, 102.375], ["M9", 183.33, 108.375], ["M9", 188.73, 96.375], ["M9", 188.73, 102.375], ["M9", 188.73, 108.375],
+]
+sources.VSS = [
+  ["M9", 56.43, 14.475], ["M9", 56.43, 20.475], ["M9", 56.43, 26.475], ["M9", 61.83, 14.475], ["M9", 61.83, 20.475], ["M9", 61.83, 26.475], ["M9", 67.23, 14.475], ["M9", 67.23, 20.475], ["M9", 67.23, 26.475],
+  ["M9", 137.43, 14.475], ["M9", 137.43, 20.475], ["M9", 137.43, 26.475], ["M9", 142.83, 14.475], ["M9", 142.83, 20.475], ["M9", 142.83, 26.475], ["M9", 148.23, 14.475], ["M9", 148.23, 20.475], ["M9", 148.23, 26.475],
+  ["M9", 218.43, 14.475], ["M9", 218.43, 20.475], ["M9", 218.43, 26.475], ["M9", 223.83, 14.475], ["M9", 223.83, 20.475], ["M9", 223.83, 26.475], ["M9", 229.23, 14.475], ["M9", 229.23, 20.475], ["M9", 229.23, 26.475],
+  ["M9", 18.63, 55.425], ["M9", 18.63, 61.425], ["M9", 18.63, 67.425], ["M9", 24.03, 55.425], ["M9", 24.03, 61.425], ["M9", 24.03, 67.425],
+  ["M9", 99.63, 55.425], ["M9", 99.63, 61.425], ["M9", 99.63, 67.425], ["M9", 105.03, 55.425], ["M9", 105.03, 61.425], ["M9", 105.03, 67.425],
+  ["M9", 180.63, 55.425], ["M9", 180.63, 61.425], ["M9", 180.63, 67.425], ["M9", 186.03, 55.425], ["M9", 186.03, 61.425], ["M9", 186.03, 67.425], ["M9", 191.43, 55.425], ["M9", 191.43, 61.425], ["M9", 191.43, 67.425],
+  ["M9", 56.43, 96.375], ["M9", 56.43, 102.375], ["M9", 56.43, 108.375], ["M9", 61.83, 96.375], ["M9", 61.83, 102.375], ["M9", 61.83, 108.375], ["M9", 67.23, 96.375], ["M9", 67.23, 102.375], ["M9", 67.23, 108.375],
+  ["M9", 137.43, 96.375], ["M9", 137.43, 102.375], ["M9", 137.43, 108.375], ["M9", 142.83, 96.375], ["M9", 142.83, 102.375], ["M9", 142.83, 108.375], ["M9", 148.23, 96.375], ["M9", 148.23, 102.375], ["M9", 148.23, 108.375],
+  ["M9", 218.43, 96.375], ["M9", 218.43, 102.375], ["M9", 218.43, 108.375], ["M9", 223.83, 96.375], ["M9", 223.83, 102.375], ["M9", 223.83, 108.375], ["M9", 229.23, 96.375], ["M9", 229.23, 102.375], ["M9", 229.23, 108.375],
+]
+
 # What the change order keeps from the base
 [frozen]
 start = "$base/final.def"
