@@ -253,7 +253,11 @@ unconstrained endpoint or unbounded crossing (``constrained``), and a reason
 and a matching path for every exception (``exceptions``). The crossing list
 above is held to the netlist by the ``crossings`` check, and the budgets
 against the built clock tree only by the full sign-off run on a routed
-layout. The change-order variant has so far passed the same early checks on
-a small test netlist only. It passes them because its delays are larger than
-the locked 360 ps, so whether it carries exactly 450 and 495 ps is left to
-the change-order revision's own checks.
+layout. The change-order revision's constraints (``constraints/eco/func.sdc``)
+raise the locked 360 ps budgets, and ``signoff run --early`` accepts any
+budget at or above them, so whether they carry exactly 450 and 495 ps is held
+by the revision's own check: ``make eco-check`` (``scripts/check_eco.py``)
+reads every ingress and egress port from the revision's port report and
+fails unless each has exactly one maximum delay of its group's value. ``make
+eco-check-selftest`` shows it failing on damaged constraints and layouts
+(``doc/eco.rst``).

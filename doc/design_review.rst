@@ -86,8 +86,11 @@ model self-test or the layout run (``runs/``) that shows the case.
      - M6 and M8 both run horizontally in ASAP7, so the planned vias between
        them did not exist and the M9 pins reached no cell.
      - high
-     - A coarse set of vertical M7 straps joins M6 to M8.
-     - grid and IR checks of the first full pass, floorplan check script
+     - Vertical M7 straps join M6 to M8, every 10.8 um in the core and
+       denser over the SRAMs.
+     - ``grid`` and ``ir`` of the whole sign-off runs on runs 9, 12 and 13
+       (``runs/05_first_signoff.rst``, ``runs/04_power_grid.rst``,
+       ``runs/06_signoff.rst``), floorplan check script
    * - 10
      - The whitener did not fit in the 35 um strip above the banks, and
        spread under the planned egress pins.
@@ -102,8 +105,8 @@ model self-test or the layout run (``runs/``) that shows the case.
      - low
      - The advance is set at FF (at least 40 ps there), and halos leave room
        for one hold buffer per SRAM input.
-     - hold at FF in the first full pass, with the hold-buffer count in
-       ``runs/``
+     - hold at FF in the whole sign-off runs on runs 9 and 13, each SRAM's
+       lead at FF and the hold-buffer count in ``runs/06_signoff.rst``
    * - 12
      - The limits set ``cells`` at twice the planned size, so the size check
        allows 255,000 cells where sign-off holds about 110,000 here.

@@ -323,9 +323,21 @@ on it afterwards, each through its own buffer, so that the SRAM is clocked
 ahead of the flops that drive its inputs. The SRAM Liberty asks for 50 ps of
 hold at every corner (it is a typical-only view), while its 218 ps
 clock-to-output leaves the read side room. The advance is set at the FF
-corner, where tree delays shrink: the aim is at least 40 ps there. The lane
-SRAMs sit behind the lane's clock gate and reach about 25 ps, so hold buffers
-make up the rest (``runs/02_sram_clock.rst``).
+corner, where tree delays shrink: the aim is at least 40 ps there, and the
+script climbs until 45 ps, since legalization and hold repair take a little
+back. Each SRAM's buffer starts on the leaf net of its nearest flops and
+climbs the tree one buffer at a time (``flow/sram_clock.tcl``,
+``runs/02_sram_clock.rst``).
+
+The lane SRAMs and the register file sit behind a clock gate, where climbing
+stops at the gate's output. Their lead there was only the depth of the gated
+subtree, 21 to 27 ps for the lane SRAMs. The script then puts a buffer below
+the gate that takes every load but the SRAM clock buffers, and moves the
+gate's own clock input one buffer up the tree: the flops below the gate keep
+about their arrival, and the SRAM gains the new buffer's delay. Only buffers
+are added, so the gated clock and the netlist's function stay as they were.
+Every SRAM then leads the mean of its 64 nearest flops by at least 46.9 ps at
+FF on the clock stage's estimated wires (``runs/06_signoff.rst``).
 
 Scan
 ~~~~

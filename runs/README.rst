@@ -37,3 +37,14 @@ Records
 * ``03_bank_spacing.rst``: spacing between back-to-back banks
 * ``constraints_bringup.rst``: the constraints' first sign-off checks
 * ``own_checks.rst``: the project's own checks on damaged inputs
+* ``scan_shift.rst``: scan shift through every chain of the routed netlist
+* ``xreset.rst``: the four-state reset simulation
+* ``05_first_signoff.rst``: the first whole sign-off run, on run 9
+* ``eco_first.rst``: the first change-order run, on run 9
+* ``04_power_grid.rst``: the power grid and static drop, runs 11 and 12
+* ``06_signoff.rst``: whole sign-off on runs 12 and 13, and the SRAM clock
+  lead behind clock gates
+* ``07_eco.rst``: the change order on run 13 and its sign-off
+
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the
+base revision (run 13) and the change-order revision (run 14).

@@ -14,3 +14,5 @@ run,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,slvt_pct,recor
 11,3,final,21.1,0.0,9.1,-,-,12939.2,88213,0.0,04_power_grid.rst
 12,3,route,11.5,0.0,10.2,6,0,12914.6,88157,0.0,
 12,3,final,14.4,0.0,9.5,-,-,12914.6,88157,0.0,04_power_grid.rst
+13,3,route,12.1,0.0,10.3,3,0,12867.4,87751,0.0,
+13,3,final,15.8,0.0,10.0,-,-,12867.4,87751,0.0,06_signoff.rst
