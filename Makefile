@@ -97,6 +97,25 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl
 .PHONY: views
 views: $(VIEWS)/$(DESIGN).lef $(BUILD)/final.gds
 
+# Clock insertion delay, skew and SRAM clock leads on the final layout, a
+# session a corner
+CLOCK_REPORTS := $(BUILD)/reports/clock_ss.txt $(BUILD)/reports/clock_ff.txt
+$(BUILD)/reports/clock_%.txt: $(BUILD)/final.odb flow/clock_report.tcl
+	CLOCK_CORNER=$* $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$*.log
+
+.PHONY: clock-report clock-report-selftest
+clock-report: $(CLOCK_REPORTS)
+	@cat $^
+
+# The same check must fail when the aim is out of reach
+clock-report-selftest: $(BUILD)/final.odb flow/clock_report.tcl
+	@if CLOCK_CORNER=ff CLOCK_LEAD_AIM_PS=200 CLOCK_REPORT=$(BUILD)/reports/clock_selftest.txt \
+	    $(PNR_RUN) flow/clock_report.tcl > $(LOGS)/clock_selftest.log 2>&1; then \
+	  echo "FAIL clock-report-selftest: a 200 ps aim passed"; exit 1; \
+	else \
+	  grep '^FAIL clock_report' $(LOGS)/clock_selftest.log && echo "PASS clock-report-selftest"; \
+	fi
+
 # Pictures of a stage from its DEF
 $(BUILD)/images/%.png: $(BUILD)/%.odb flow/picture.tcl flow/density.py
 	PICTURE_STAGE=$* $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1

@@ -1,0 +1,99 @@
+# Insertion delay and skew of each clock, and each SRAM's clock lead, on the
+# final database with its extraction, one corner a session
+
+source flow/setup.tcl
+set corner $::env(CLOCK_CORNER)
+set aim_ps [expr {[info exists ::env(CLOCK_LEAD_AIM_PS)] ? $::env(CLOCK_LEAD_AIM_PS) : $cts(sram_advance_ff)}]
+
+set ::clock_tree_built 1
+read_db $build/final.odb
+read_timing $corner
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
+
+proc arrival_ps {pin} {
+  return [get_property $pin arrival_min_rise]
+}
+
+set report $reports/clock_$corner.txt
+if {[info exists ::env(CLOCK_REPORT)]} {
+  set report $::env(CLOCK_REPORT)
+}
+set out [open $report w]
+puts $out "corner $corner, early clock arrivals at rising edges, extracted wires"
+puts $out ""
+
+# Flops of each clock
+puts $out [format "%-10s %7s %10s %10s %10s %10s" clock flops min_ps mean_ps max_ps skew_ps]
+foreach clock {clk ring_clk} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
+    set clocks [get_property $pin clocks]
+    if {[lsearch -exact [get_property $clocks full_name] $clock] < 0} continue
+    lappend arrivals [arrival_ps $pin]
+  }
+  if {[llength $arrivals] == 0} {
+    puts "clock_report: no flop found on $clock"
+    exit 1
+  }
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach value $arrivals {
+    set sum [expr {$sum + $value}]
+  }
+  set low [lindex $arrivals 0]
+  set high [lindex $arrivals end]
+  puts $out [format "%-10s %7d %10.1f %10.1f %10.1f %10.1f" $clock [llength $arrivals] \
+    $low [expr {$sum / [llength $arrivals]}] $high [expr {$high - $low}]]
+}
+puts $out ""
+
+# Each SRAM clock pin against the flops that drive the SRAM's inputs
+puts $out [format "%-46s %-5s %6s %10s %10s %8s" instance pin flops lead_min lead_mean aim_ps]
+set short 0
+foreach inst [get_cells -hierarchical *] {
+  if {![string match fake* [get_property $inst ref_name]]} continue
+  set name [get_property $inst full_name]
+  foreach clock_pin [get_pins -of_objects $inst -filter "direction == input"] {
+    set pin_name [get_property $clock_pin lib_pin_name]
+    if {[lsearch -exact {clk rclk wclk} $pin_name] < 0} continue
+    set inputs {}
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[lsearch -exact {clk rclk wclk} [get_property $pin lib_pin_name]] < 0} {
+        lappend inputs $pin
+      }
+    }
+    set drivers {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[get_property $start direction] eq "input" && [string match */CLK [get_property $start full_name]]} {
+        lappend drivers [arrival_ps $start]
+      }
+    }
+    if {[llength $drivers] == 0} {
+      puts "clock_report: no driving flop found for $name/$pin_name"
+      exit 1
+    }
+    set sram [arrival_ps $clock_pin]
+    set sum 0.0
+    foreach value $drivers {
+      set sum [expr {$sum + $value}]
+    }
+    set lead_min [expr {[tcl::mathfunc::min {*}$drivers] - $sram}]
+    set lead_mean [expr {$sum / [llength $drivers] - $sram}]
+    puts $out [format "%-46s %-5s %6d %10.1f %10.1f %8.1f" $name $pin_name [llength $drivers] \
+      $lead_min $lead_mean $aim_ps]
+    if {$corner eq "ff" && $lead_min < $aim_ps} {
+      incr short
+    }
+  }
+}
+close $out
+
+if {$short > 0} {
+  puts "FAIL clock_report: $short SRAM clock pins lead one of their driving flops by less than $aim_ps ps at FF"
+  exit 1
+}
+puts "PASS clock_report: $report"
