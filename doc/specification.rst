@@ -339,6 +339,45 @@ are added, so the gated clock and the netlist's function stay as they were.
 Every SRAM then leads the mean of its 64 nearest flops by at least 46.9 ps at
 FF on the clock stage's estimated wires (``runs/06_signoff.rst``).
 
+``make clock-report`` measures the finished tree on the final database and
+its extraction, one corner a session (``flow/clock_report.tcl``). It fails if
+any SRAM clock pin leads one of the flops that drive its inputs by less than
+40 ps at FF. On run 13 it gave these early arrivals at the flops' clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Flops
+     - Insertion delay, ps (min, mean, max)
+     - Skew, ps
+   * - ``clk``
+     - SS
+     - 11,168
+     - 286.9, 325.0, 370.4
+     - 83.5
+   * - ``clk``
+     - FF
+     - 11,168
+     - 166.1, 188.4, 205.8
+     - 39.7
+   * - ``ring_clk``
+     - SS
+     - 906
+     - 207.8, 211.8, 217.9
+     - 10.1
+   * - ``ring_clk``
+     - FF
+     - 906
+     - 124.8, 128.1, 133.8
+     - 9.0
+
+The skew on ``clk`` is larger than the tree builder's 30 ps bound because the
+SRAM clock buffers, the clock gates and the buffers below them are placed by
+the script after the tree is built. The least SRAM lead over a driving flop
+was 40.3 ps at FF (bank 10) and 75.4 ps at SS (bank 9).
+
 Scan
 ~~~~
 

@@ -119,6 +119,17 @@ drives an SRAM input in either run. In both, most of them sit on scan inputs
 13 has about 170 more of those. We have not traced why the gate buffers add
 shift-path hold buffers.
 
+On the final database and its extraction, ``make clock-report`` (added after
+these runs) gave every SRAM a lead of at least 40.3 ps over each flop that
+drives its inputs at FF, and 46.6 ps for the lane SRAMs:
+
+.. code-block:: text
+
+   instance                                       pin    flops   lead_min  lead_mean   aim_ps
+   gen_lane[1].u_lane.u_spectrum_ram.u_ram        clk       77       46.6       48.4     40.0
+   u_corner_turn.gen_bank[10].u_bank.u_ram        clk       42       40.3       49.3     40.0
+   u_spectral.u_fft.u_delay.u_ram                 rclk      50       47.5       49.3     40.0
+
 The project's own checks passed on run 13 as well: equivalence of
 ``final.v`` with the RTL, the floorplan and scan check, the SLVT share (0%),
 the scan shift through all 16 chains, and the four-state reset simulation.
@@ -126,7 +137,6 @@ the scan shift through all 16 chains, and the four-state reset simulation.
 Not checked
 -----------
 
-The SRAM lead is measured at the clock stage on estimated wires, and not on
-the routed and extracted layout. The DRC deck ran on 65 of the die's 325
+The DRC deck ran on 65 of the die's 325
 windows. Every SRAM has a typical-only timing view, so the slacks that
 involve an SRAM and the SRAMs' share of power and drop are estimates.

@@ -74,3 +74,13 @@ The first placed netlist of the full design, with stitched chains, was
 proved equal to the RTL in 1 min 38 s. An earlier attempt on a placement that
 was older than the RTL ended without an answer (exit 2), which the script
 reports as a failure.
+
+Clock report
+------------
+
+``make clock-report`` on run 13's final database passed at SS and FF, with a
+least SRAM lead of 40.3 ps at FF. ``make clock-report-selftest`` runs the FF
+session again with an aim of 200 ps, which no SRAM reaches, and it failed as
+it must::
+
+   FAIL clock_report: 21 SRAM clock pins lead one of their driving flops by less than 200 ps at FF
