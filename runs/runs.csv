@@ -16,3 +16,4 @@ run,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,slvt_pct,recor
 12,3,final,14.4,0.0,9.5,-,-,12914.6,88157,0.0,04_power_grid.rst
 13,3,route,12.1,0.0,10.3,3,0,12867.4,87751,0.0,
 13,3,final,15.8,0.0,10.0,-,-,12867.4,87751,0.0,06_signoff.rst
+14,3,eco,15.8,0.0,10.0,-,0,12867.4,87751,0.0,07_eco.rst
