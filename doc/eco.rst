@@ -153,11 +153,12 @@ it and not only on the ports.
 Results and open items
 ----------------------
 
-``runs/eco_first.rst`` records the deciding run: the base commit, the port
-slack before and after, the touched cells, the equivalence result and which
-sign-off checks were run. On the base revision of that record the move cost
-the worst egress port about 55 ps at SS, all north ports kept positive slack
-under the new budgets, and no cell had to change.
+``runs/eco_first.rst`` records the first run, on the base of run 9, and
+``runs/07_eco.rst`` the run on the signed-off base of run 13, which is the
+delivered revision. On both bases the move cost the worst egress port 46 to
+55 ps at SS, all north ports kept positive slack under the new budgets, and
+no cell had to change. The revision on run 13 passed its whole sign-off run
+(``SIGNOFF PASS``) with 0 cells touched.
 
 The script has not been tried on a base whose ports fail after the move.
 Its repair branch has only been run with a forced margin, and in that run it
