@@ -45,6 +45,7 @@ Records
 * ``06_signoff.rst``: whole sign-off on runs 12 and 13, and the SRAM clock
   lead behind clock gates
 * ``07_eco.rst``: the change order on run 13 and its sign-off
+* ``08_release.rst``: ``make signoff`` from a clean checkout
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the
 base revision (run 13) and the change-order revision (run 14).
