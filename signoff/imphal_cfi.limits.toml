@@ -70,3 +70,10 @@ macro_mw.fakeregfile_32x46 = 1.0
 figure = "gate_interval_product"
 value = "(bench_gate_cycles - 1) * bench_lanes"
 max = 2047
+
+# Outline fixed at RTL freeze: a 2:1 die of 245.70 x 122.85 um from 62%
+# starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 30180
+max = 30190
