@@ -30,8 +30,9 @@ proc hook_repair_slvt {margin} {
 }
 
 # Clock tree with a skew bound, which the tree builder would else spend on
-# timing
+# timing. The latencies set on the SRAM clock pins are built as skew.
 proc hook_clock_tree {} {
   global cts
-  clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew)
+  clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew) \
+    -latency_as_skew
 }
