@@ -24,19 +24,6 @@ endef
 
 COMMON := flow/setup.tcl $(wildcard $(FLOW_HOOKS)) $(FUNC_SDC)
 
-# Scratch constraints until constraints/func.sdc exists
-build/flow/scratch.sdc:
-	@mkdir -p $(@D)
-	@printf '%s\n' \
-	  'create_clock -name clk -period 900 [get_ports clk]' \
-	  'create_clock -name ring_clk -period 10000 [get_ports ring_clk]' \
-	  'set_clock_groups -asynchronous -group clk -group ring_clk' \
-	  'set_clock_uncertainty -setup 27 [all_clocks]' \
-	  'set_clock_uncertainty -hold 8 [all_clocks]' \
-	  'set_case_analysis 0 [get_ports scan_en]' \
-	  'set_timing_derate -early 0.95' \
-	  'set_timing_derate -late 1.05' > $@
-
 # Synthesis
 $(BUILD)/synth.stamp: $(RTL_FILES) $(FUNC_SDC) FORCE
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(MACRO_LIBS),,$(SYNTH_VT) $(DONT_USE_SYNTH) $(SYNTH_VERSION))
@@ -65,11 +52,11 @@ endef
 
 FLOORPLAN_TCL := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 
-$(eval $(call layout_stage,floorplan,$(FLOORPLAN_TCL),floorplan macros pins pdn taps,synth.v))
+$(eval $(call layout_stage,floorplan,$(FLOORPLAN_TCL),floorplan macros pins pdn taps place,synth.v))
 $(eval $(call layout_stage,place_global,flow/place_global.tcl flow/scan_stitch.tcl,place scan route,floorplan.odb))
 $(eval $(call layout_stage,place_repair,flow/place_repair.tcl,place,place_global.odb))
 $(eval $(call layout_stage,place,flow/place_detail.tcl flow/report_timing.tcl,place,place_repair.odb))
-$(eval $(call layout_stage,cts,flow/cts.tcl flow/sram_clock.tcl flow/report_timing.tcl,cts place,place.odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl flow/scan_stitch.tcl flow/report_timing.tcl,cts place scan,place.odb))
 $(eval $(call layout_stage,route,flow/route.tcl flow/report_timing.tcl,route cts,cts.odb))
 $(eval $(call layout_stage,final,flow/final.tcl flow/report_timing.tcl,final route,route.odb))
 
@@ -88,14 +75,24 @@ final: $(BUILD)/final.gds
 
 # Hand-off views, one session per corner
 VIEWS := $(BUILD)/views
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb $(FUNC_SDC) flow/views.tcl
 	@mkdir -p $(VIEWS)
 	for corner in ff tt ss; do \
-	  VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
 	done
 
 .PHONY: views
 views: $(VIEWS)/$(DESIGN).lef $(BUILD)/final.gds
+
+# The small text views are committed in views/base and views/eco. They are
+# generated: make commit-views and make eco-commit-views copy them from the
+# build, and sign-off's rebuilt check fails when a copy differs from the build.
+HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).sdc $(DESIGN)_ff.lib $(DESIGN)_tt.lib $(DESIGN)_ss.lib
+
+.PHONY: commit-views
+commit-views: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p views/base
+	cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) views/base/
 
 # Clock insertion delay, skew and SRAM clock leads on the final layout, a
 # session a corner
@@ -103,8 +100,14 @@ CLOCK_REPORTS := $(BUILD)/reports/clock_ss.txt $(BUILD)/reports/clock_ff.txt
 $(BUILD)/reports/clock_%.txt: $(BUILD)/final.odb flow/clock_report.tcl
 	CLOCK_CORNER=$* $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$*.log
 
-.PHONY: clock-report clock-report-selftest
+# The same on the clock tree stage, with wires estimated from the placement
+$(BUILD)/reports/clock_cts_%.txt: $(BUILD)/cts.odb flow/clock_report.tcl
+	CLOCK_STAGE=cts CLOCK_CORNER=$* $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clock_cts_$*.log
+
+.PHONY: clock-report clock-report-cts clock-report-selftest
 clock-report: $(CLOCK_REPORTS)
+	@cat $^
+clock-report-cts: $(BUILD)/reports/clock_cts_ss.txt $(BUILD)/reports/clock_cts_ff.txt
 	@cat $^
 
 # The same check must fail when the aim is out of reach
@@ -121,7 +124,6 @@ $(BUILD)/images/%.png: $(BUILD)/%.odb flow/picture.tcl flow/density.py
 	PICTURE_STAGE=$* $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
 	python3 flow/density.py $(BUILD)/images/$*_density.csv $(BUILD)/images/$*_density.png
 
-# What CI builds: the flow as far as it goes today
 CI_STAGES ?= route
 
 .PHONY: images
@@ -159,3 +161,28 @@ doc/images/layout.png: $(BUILD)/images/final.png
 .PHONY: readme-picture
 readme-picture: doc/images/layout.png
 -include tools/xreset.mk
+
+# Hold buffers sorted by the path each one fixes. HOLD_DB, HOLD_SPEF and
+# HOLD_CORNER choose another layout or corner, and the table is written to the
+# reports folder beside the database.
+HOLD_DB      ?= $(BUILD)/final.odb
+HOLD_SPEF    ?= $(HOLD_DB:.odb=.spef)
+HOLD_CORNER  ?= ff
+HOLD_THREADS ?= 4
+
+.PHONY: hold-table hold-table-selftest
+hold-table: THREADS = $(HOLD_THREADS)
+hold-table:
+	HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_CORNER=$(HOLD_CORNER) $(PNR_RUN) flow/hold_table.tcl
+
+# The table must fail on the placed database, which has no hold buffers yet
+hold-table-selftest: THREADS = $(HOLD_THREADS)
+hold-table-selftest:
+	@mkdir -p $(BUILD)/reports
+	@if HOLD_DB=$(BUILD)/place.odb HOLD_SPEF=$(BUILD)/final.spef HOLD_CORNER=ff \
+	    $(PNR_RUN) flow/hold_table.tcl > $(BUILD)/reports/hold_buffers_selftest.txt 2>&1; then \
+	  echo "FAIL hold-table-selftest: a database without hold buffers passed"; exit 1; \
+	else \
+	  grep '^FAIL hold_table: no hold buffers' $(BUILD)/reports/hold_buffers_selftest.txt && \
+	    echo "PASS hold-table-selftest"; \
+	fi

@@ -5,23 +5,32 @@ source flow/setup.tcl
 set corner $::env(CLOCK_CORNER)
 set aim_ps [expr {[info exists ::env(CLOCK_LEAD_AIM_PS)] ? $::env(CLOCK_LEAD_AIM_PS) : $cts(sram_advance_ff)}]
 
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "final"}]
+
 set ::clock_tree_built 1
-read_db $build/final.odb
+read_db $build/$stage.odb
 read_timing $corner
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+
+# Before routing, wires are estimated from the placement
+if {$stage eq "final"} {
+  read_spef $build/final.spef
+} else {
+  set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+  estimate_parasitics -placement
+}
 
 proc arrival_ps {pin} {
   return [get_property $pin arrival_min_rise]
 }
 
-set report $reports/clock_$corner.txt
+set report $reports/clock_[expr {$stage eq "final" ? "" : "${stage}_"}]$corner.txt
 if {[info exists ::env(CLOCK_REPORT)]} {
   set report $::env(CLOCK_REPORT)
 }
 set out [open $report w]
-puts $out "corner $corner, early clock arrivals at rising edges, extracted wires"
+puts $out "corner $corner, stage $stage, early clock arrivals at rising edges, [expr {$stage eq "final" ? "extracted" : "estimated"}] wires"
 puts $out ""
 
 # Flops of each clock

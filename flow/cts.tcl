@@ -1,4 +1,4 @@
-# Clock tree, SRAM clock advance, setup and hold repair at both corners
+# Clock tree with the SRAM clock advance, setup and hold repair at both corners
 
 source flow/setup.tcl
 load_stage place {ss ff}
@@ -7,20 +7,17 @@ set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)
 estimate_parasitics -placement
 
-# SRAM clock pins leave the nets before the tree is built, because the tree
-# builder would balance them against the flops. They are hung back on the
-# register tree afterwards, earlier than the flops that drive them.
-set sram_clock_pins {}
+# Each SRAM clock pin is built ahead of the flops around it, because its
+# inputs need more hold than the flops give. The latency set on the pin is the
+# lead the tree builder aims at, at the slow corner; it removes the setting once
+# the tree gives it.
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
     if {[lsearch -exact {clk rclk wclk} [[$iterm getMTerm] getName]] < 0} continue
-    lappend sram_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set_clock_latency -$cts(sram_advance) [sta::db_to_sta_pin $iterm]
   }
 }
-puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
 if {![hook clock_tree]} {
   clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable
@@ -28,8 +25,11 @@ if {![hook clock_tree]} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source flow/sram_clock.tcl
 detailed_placement
+
+# Chains again, in the order of the tree's leaf clusters
+set scan_order leaf
+source flow/scan_stitch.tcl
 
 # Port budgets follow the mean clock arrival once the tree is built
 set ::clock_tree_built 1
@@ -55,15 +55,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.txt
 
-# Lead of each SRAM clock pin over its flops at the fast corner
-set fh [open $reports/sram_clock.txt w]
-puts $fh [format "%-46s %-5s %8s %8s  %s" instance pin lead_ps aim_ps net]
-foreach entry $chosen {
-  lassign $entry iterm input near
-  puts $fh [format "%-46s %-5s %8.1f %8.1f  %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [lead $entry] $cts(sram_advance_ff) [[$input getNet] getName]]
-}
-close $fh
 set stage cts
 source flow/report_timing.tcl
 

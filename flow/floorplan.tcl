@@ -8,7 +8,7 @@ read_verilog $build/synth.v
 link_design $design
 read_constraints
 
-# Outline from the cell area at 62%, scan flops at their scan size
+# Cell area with the flops at their scan size
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -24,24 +24,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set cell_area [expr {$cell_area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
 }
-set core_target [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
 
-# A die of W = aspect * H whose core, inside a fixed margin, holds the target area.
-# Rows are 0.27 um and sites 0.054 um, so the core height is rounded up to rows.
+lassign $floorplan(die) die_width die_height
 set margin $floorplan(core_margin)
-set aspect $floorplan(aspect)
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set rows [expr {int(ceil(($die_height - 2 * $margin) / $floorplan(row_height)))}]
-set core_height [expr {$rows * $floorplan(row_height)}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {$aspect * $die_height}]
 set core_width [expr {$die_width - 2 * $margin}]
-set sites [expr {round($core_width / $floorplan(site_width))}]
-if {abs($sites * $floorplan(site_width) - $core_width) > 0.0005} {
-  error "core width $core_width is not a whole number of sites"
+set core_height [expr {$die_height - 2 * $margin}]
+foreach {length pitch name} [list $core_width $floorplan(site_width) sites $core_height $floorplan(row_height) rows] {
+  if {abs(round($length / $pitch) * $pitch - $length) > 0.0005} {
+    error "core of $core_width x $core_height um is not a whole number of $name"
+  }
 }
 
 initialize_floorplan \
@@ -59,6 +50,13 @@ puts $fh [format "macro_um2     %.1f" $macro_area]
 puts $fh [format "utilization   %.4f" $utilization]
 close $fh
 puts [format "floorplan: die %.3f x %.3f um, utilization %.1f%%" $die_width $die_height [expr {100 * $utilization}]]
+
+# The outline is fixed, so a netlist that has grown must fail here rather than
+# overfill the placement
+if {$utilization > $place(density)} {
+  error [format "cells and SRAMs fill %.1f%% of the fixed core, more than the placement density of %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $place(density)}]]
+}
 
 source flow/macros.tcl
 source flow/pins.tcl

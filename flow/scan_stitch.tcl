@@ -1,4 +1,11 @@
-# Scan stitch by location: 15 chains on clk in bands south to north, one on ring_clk
+# Scan stitch: 15 chains on clk in bands south to north, one on ring_clk.
+# Before the clock tree the flops are ordered by location. Once the tree is
+# built (scan_order leaf) the chains are stitched again, leaf cluster by leaf
+# cluster, so that neighbours in a chain share a clock buffer and their short
+# QN to SI paths need no hold buffer.
+if {![info exists scan_order]} {
+  set scan_order location
+}
 
 set block [ord::get_db_block]
 
@@ -125,25 +132,128 @@ proc end_on_safe_flop {order} {
   error "no flop of the chain may end it"
 }
 
-# Chains 0 to 14: clk flops cut into bands of equal count from south to north
-set core_flops {}
-foreach inst $chain_flops(clk) {
-  lassign [centre $inst] x y
-  lappend core_flops [list $inst $y $x]
-}
-set core_flops [lsort -integer -index 1 $core_flops]
-set count [llength $core_flops]
-set chains {}
-for {set chain 0} {$chain < $scan(clk_chains)} {incr chain} {
-  set first [expr {$chain * $count / $scan(clk_chains)}]
-  set last [expr {($chain + 1) * $count / $scan(clk_chains) - 1}]
-  set band {}
-  foreach item [lrange $core_flops $first $last] {
-    lappend band [lindex $item 0]
+# Flops of one leaf clock net, with their centre
+proc leaf_clusters {insts} {
+  set clusters [dict create]
+  foreach inst $insts {
+    dict lappend clusters [[$inst findITerm CLK] getNet] $inst
   }
-  lappend chains [list $chain clk [end_on_safe_flop [serpentine $band]]]
+  set result {}
+  dict for {net members} $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend result [list $members [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  return $result
 }
-lappend chains [list $scan(clk_chains) ring_clk [end_on_safe_flop [serpentine $chain_flops(ring_clk)]]]
+
+# Order of one band of leaf clusters: east along its lower half, back west
+# along its upper half, each cluster's flops in the direction of travel
+proc serpentine_clusters {clusters} {
+  set clusters [lsort -integer -index 2 $clusters]
+  set total 0
+  foreach cluster $clusters {
+    incr total [llength [lindex $cluster 0]]
+  }
+  set lower {}
+  set upper {}
+  set seen 0
+  foreach cluster $clusters {
+    if {$seen < $total / 2} {
+      lappend lower $cluster
+    } else {
+      lappend upper $cluster
+    }
+    incr seen [llength [lindex $cluster 0]]
+  }
+  set order {}
+  foreach cluster [lsort -integer -index 1 $lower] {
+    foreach inst [sort_by_x [lindex $cluster 0] increasing] {
+      lappend order $inst
+    }
+  }
+  foreach cluster [lsort -integer -decreasing -index 1 $upper] {
+    foreach inst [sort_by_x [lindex $cluster 0] decreasing] {
+      lappend order $inst
+    }
+  }
+  return $order
+}
+
+proc sort_by_x {insts direction} {
+  set points {}
+  foreach inst $insts {
+    lappend points [list $inst [lindex [centre $inst] 0]]
+  }
+  set order {}
+  foreach point [lsort -integer -$direction -index 1 $points] {
+    lappend order [lindex $point 0]
+  }
+  return $order
+}
+
+# Leaf clusters cut into bands from south to north, each band ending at the
+# cluster boundary nearest to an equal share of the flops
+proc cluster_bands {insts bands} {
+  set clusters [lsort -integer -index 2 [leaf_clusters $insts]]
+  set total [llength $insts]
+  set result {}
+  set band {}
+  set seen 0
+  set next 1
+  foreach cluster $clusters {
+    set size [llength [lindex $cluster 0]]
+    set aim [expr {$next * $total / double($bands)}]
+    if {$next < $bands && [llength $band] > 0 && abs($seen - $aim) <= abs($seen + $size - $aim)} {
+      lappend result $band
+      set band {}
+      incr next
+    }
+    lappend band $cluster
+    incr seen $size
+  }
+  lappend result $band
+  if {[llength $result] != $bands} {
+    error "[llength $result] bands of leaf clusters, $bands wanted"
+  }
+  return $result
+}
+
+set chains {}
+if {$scan_order eq "leaf"} {
+  set chain 0
+  foreach band [cluster_bands $chain_flops(clk) $scan(clk_chains)] {
+    lappend chains [list $chain clk [end_on_safe_flop [serpentine_clusters $band]]]
+    incr chain
+  }
+  lappend chains [list $scan(clk_chains) ring_clk \
+    [end_on_safe_flop [serpentine_clusters [leaf_clusters $chain_flops(ring_clk)]]]]
+} else {
+  # Chains 0 to 14: clk flops cut into bands of equal count from south to north
+  set core_flops {}
+  foreach inst $chain_flops(clk) {
+    lassign [centre $inst] x y
+    lappend core_flops [list $inst $y $x]
+  }
+  set core_flops [lsort -integer -index 1 $core_flops]
+  set count [llength $core_flops]
+  for {set chain 0} {$chain < $scan(clk_chains)} {incr chain} {
+    set first [expr {$chain * $count / $scan(clk_chains)}]
+    set last [expr {($chain + 1) * $count / $scan(clk_chains) - 1}]
+    set band {}
+    foreach item [lrange $core_flops $first $last] {
+      lappend band [lindex $item 0]
+    }
+    lappend chains [list $chain clk [end_on_safe_flop [serpentine $band]]]
+  }
+  lappend chains [list $scan(clk_chains) ring_clk [end_on_safe_flop [serpentine $chain_flops(ring_clk)]]]
+}
 
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
@@ -168,6 +278,12 @@ foreach entry $chains {
     set net [odb::dbNet_create $block "scan_in_$chain"]
     $in_port connect $net
   }
+
+  # Through the port buffer, where placement repair has put one
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
   foreach inst $order {
     set si [$inst findITerm SI]
     $si disconnect
@@ -186,6 +302,23 @@ foreach entry $chains {
   } else {
     $out_port disconnect
     $out_port connect $net
+  }
+}
+
+# Buffers that drove only scan inputs before a re-stitch
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
   }
 }
 

@@ -1,8 +1,11 @@
 # Flow settings by stage; sizes in um, times in ps
 
 # Floorplan
-set floorplan(utilization)    0.62
-set floorplan(aspect)         2.0
+# The outline was fixed at RTL freeze: a 2:1 die whose core, 1.08 um inside
+# it, held the frozen netlist (12,165.8 um2 of cells at their scan size and
+# 5,983.4 um2 of SRAM) at 62% utilization, with its height rounded up to 447
+# rows and its width to 4,510 sites.
+set floorplan(die)            {245.70 122.85}
 set floorplan(core_margin)    1.08
 set floorplan(site)           asap7sc7p5t
 set floorplan(row_height)     0.27
@@ -77,13 +80,11 @@ set place(setup_margin)       0
 set cts(buffers)              {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts(root_buffer)          BUFx12_ASAP7_75t_L
 set cts(max_skew)             30
+# Lead of each SRAM clock pin over its flops: what it needs at the fast
+# corner, and what the tree builder aims at, at the slow one. 110 ps at SS
+# gave 48 ps or more at FF on run 13's placement.
 set cts(sram_advance_ff)      40
-# Lane 2's SRAM lost 0.4 ps of a 40 ps lead to legalization and hold repair
-set cts(sram_advance_margin)  5
-set cts(sram_clock_buffer)    BUFx4_ASAP7_75t_L
-# Below a clock gate that drives an SRAM: the buffer that delays its flops
-set cts(sram_gate_buffer)     BUFx8_ASAP7_75t_L
-set cts(sram_gate_buffers)    3
+set cts(sram_advance)         110
 set cts(hold_margin)          10
 set cts(setup_margin)         0
 

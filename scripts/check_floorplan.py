@@ -116,11 +116,11 @@ def utilization_pct(block):
 
 
 def check_utilization(block, report, settings, floorplan):
-    setting = float(settings.get("floorplan(utilization)", "nan")) * 100.0
-    aspect = float(settings.get("floorplan(aspect)", "nan"))
-    report.item("utilization_setting", abs(setting - START_UTILIZATION_PCT) < 1e-6 and abs(aspect - ASPECT) < 1e-6,
-                f"the flow sizes the core at {setting:g}% and aspect {aspect:g} "
-                f"(target {START_UTILIZATION_PCT:g}%, {ASPECT:g}:1)")
+    die = settings.get("floorplan(die)", "").strip("{}").split()
+    width, height = (float(value) for value in die) if len(die) == 2 else (float("nan"), float("nan"))
+    report.item("outline_setting", abs(width / height - ASPECT) < 1e-6,
+                f"the flow fixes the die at {width:g} x {height:g} um, aspect {width / height:g} "
+                f"(target {ASPECT:g}:1)")
     if floorplan is None:
         report.item("utilization", False, "no floorplan DEF given, so the starting utilization is unknown")
     else:
