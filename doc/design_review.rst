@@ -1,8 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. A second
+Before any design work the plan was read against the requirements, case by
+case. Concrete cases were worked through it step by step (area and pin counts
+against the floorplan, port budgets across the boundary and the corners, the
+clock and power plans, and the design's own hazards), its budgets were
+recomputed, and only faults that a failing case showed were kept. A second
 reading of the plan later added five cases (R2-1 to R2-5). Every finding was
 checked against the plan, the kit's views or the arithmetic, and the plan and
 the specification now carry the fix. Severity is high where the design could

@@ -10,7 +10,7 @@ LEF_DIR     := $(PLATFORM)/lef
 RTL_FILES   ?= rtl/cfi_pkg.sv $(sort $(filter-out rtl/cfi_pkg.sv,$(wildcard rtl/*.sv)))
 
 # Constraints by mode
-FUNC_SDC    ?= $(firstword $(wildcard constraints/func.sdc) build/flow/scratch.sdc)
+FUNC_SDC    ?= constraints/func.sdc
 SHIFT_SDC   ?= $(wildcard constraints/shift.sdc)
 
 # Threshold voltages: synthesis maps to LVT and RVT, repair may add SLVT

@@ -13,7 +13,7 @@ ECO_INGRESS_PS  := 450
 ECO_EGRESS_PS   := 495
 ECO_TOUCHED_PCT := 2
 
-.PHONY: eco eco-equivalence eco-check eco-check-selftest eco-signoff eco-timing clean-eco
+.PHONY: eco eco-equivalence eco-check eco-check-selftest eco-signoff eco-timing eco-views eco-commit-views clean-eco
 
 # A copy of the routed base, which the base flow may rewrite while the ECO runs
 $(ECO)/base.odb: $(ECO_BASE)/final.odb
@@ -33,6 +33,23 @@ $(ECO)/eco.gds: $(ECO)/eco.odb flow/gds.py
 	  -rd gds="$(CELL_GDS)" 2>&1 | tee $(ECO)/logs/gds.log
 
 eco: $(ECO)/eco.gds
+
+# Hand-off views of the change order, one session per corner, from its own
+# constraints
+ECO_VIEWS := $(ECO)/views
+$(ECO_VIEWS)/$(DESIGN).lef: $(ECO)/eco.odb $(ECO_SDC) flow/views.tcl
+	@mkdir -p $(ECO_VIEWS)
+	for corner in ff tt ss; do \
+	  FLOW_BUILD=$(ECO) FUNC_SDC=$(ECO_SDC) VIEW_STAGE=eco VIEW_DIR=$(ECO_VIEWS) VIEW_CORNER=$$corner \
+	    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(ECO)/logs/views_$$corner.log || exit 1; \
+	done
+
+eco-views: $(ECO_VIEWS)/$(DESIGN).lef $(ECO)/eco.gds
+
+# views/eco is generated from the build, as views/base is
+eco-commit-views: $(ECO_VIEWS)/$(DESIGN).lef
+	@mkdir -p views/eco
+	cp $(addprefix $(ECO_VIEWS)/,$(HANDOFF_VIEWS)) views/eco/
 
 # The ECO's netlist against the RTL, scan chains held off as in the base
 eco-equivalence: $(ECO)/eco.v
@@ -58,7 +75,7 @@ ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D base=$(ECO_BASE) 
 eco-timing: $(ECO)/eco.gds
 	$(ECO_SIGNOFF) --only slack,clocks,sdc --out $(SIGNOFF_OUT)/eco_timing
 
-eco-signoff: $(ECO)/eco.gds
+eco-signoff: $(ECO)/eco.gds $(ECO_VIEWS)/$(DESIGN).lef
 	$(ECO_SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN)_eco
 
 clean-eco:

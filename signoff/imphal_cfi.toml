@@ -71,6 +71,19 @@ from = ["u_config_sync.status_hold"]
 to = ["u_config_sync.ring_tiles_*", "u_config_sync.ring_gates_sent"]
 reason = "the core holds the status word still from raising the status request until the synchronized acknowledge, and the ring takes it only while the synchronized request is high"
 
+# Hand-off views: the committed copies in views/base against the ones just built
+[[rebuilt]]
+committed = "views/base/imphal_cfi.lef"
+built = "build/imphal_cfi/views/imphal_cfi.lef"
+
+[[rebuilt]]
+committed = "views/base/imphal_cfi.sdc"
+built = "build/imphal_cfi/views/imphal_cfi.sdc"
+
+[[rebuilt]]
+committed = "views/base/imphal_cfi_*.lib"
+built = "build/imphal_cfi/views/imphal_cfi_*.lib"
+
 # Supply feed: the chip's micro-bumps at 40.95 um, six by three over the slice,
 # VDD and VSS alternating. Each bump's 16 um pad reaches the M9 straps of its
 # net that lie wholly under it, here sampled at the pad's centre and 6 um

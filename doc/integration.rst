@@ -1,0 +1,477 @@
+Integration notes
+=================
+
+Imphal-CFI is one slice of the clutter-filter integrator, and the chip holds
+16 of them. Each slice takes tiles on its north edge from the dwell-buffer
+neighbour, returns one result beat per range gate on the same edge, and hangs
+on a byte-wide register ring that runs through all slices on its own clock.
+The block is laid out flat in ASAP7 as ``imphal_cfi`` and is delivered in two
+revisions. The base revision is run 13 in ``runs/runs.csv``
+(``runs/06_signoff.rst``). The change-order revision is run 14
+(``runs/07_eco.rst``), which is run 13 with the egress pins moved east and
+larger port delays (``doc/eco.rst``). Both passed sign-off at their own
+budgets, and every figure below names the run that gave it.
+
+Hand-off views
+--------------
+
+Make writes every view of a revision from its routed database and the
+extraction stored with it. The timing views are written one corner per
+session, because with several corners loaded the fast model gets the slow
+corner's clock-to-output. They are written from the functional constraints
+with ``set_driving_cell`` taken out, since the driving cell of the clock port
+would otherwise be counted into every arc of the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base revision (run 13)
+     - Change-order revision (run 14)
+   * - GDS
+     - ``build/imphal_cfi/final.gds``
+     - ``build/imphal_cfi_eco/eco.gds``
+   * - LEF abstract
+     - ``views/base/imphal_cfi.lef``
+     - ``views/eco/imphal_cfi.lef``
+   * - Liberty, one file per corner
+     - ``views/base/imphal_cfi_{ff,tt,ss}.lib``
+     - ``views/eco/imphal_cfi_{ff,tt,ss}.lib``
+   * - SDC, functional mode
+     - ``views/base/imphal_cfi.sdc``
+     - ``views/eco/imphal_cfi.sdc``
+   * - Netlist, without taps, fill and decaps
+     - ``build/imphal_cfi/views/imphal_cfi.v``
+     - ``build/imphal_cfi_eco/views/imphal_cfi.v``
+   * - SPEF, one extraction for every corner
+     - ``build/imphal_cfi/views/imphal_cfi.spef``
+     - ``build/imphal_cfi_eco/views/imphal_cfi.spef``
+   * - Made by
+     - ``make views``
+     - ``make eco-views``
+   * - Database and constraints
+     - ``build/imphal_cfi/final.odb``, ``constraints/func.sdc``
+     - ``build/imphal_cfi_eco/eco.odb``, ``constraints/eco/func.sdc``
+
+The small text views (LEF, Liberty and SDC) are committed under ``views/`` so
+that the chip team can take them from the repository. They are generated
+files and are never edited by hand. ``make commit-views`` and ``make
+eco-commit-views`` copy them from the build. The ``rebuilt`` check of both
+sign-off configurations fails when a committed copy differs from the one just
+built, so after a new layout both copy targets must run before its sign-off
+run. The GDS, the netlist and the SPEF are too large to commit and are taken
+from the build.
+
+The Liberty corners are those of the ASAP7 cell libraries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Supply
+     - Temperature
+   * - ``imphal_cfi_ss.lib``
+     - 0.63 V
+     - 100 C
+   * - ``imphal_cfi_tt.lib``
+     - 0.70 V
+     - 25 C
+   * - ``imphal_cfi_ff.lib``
+     - 0.77 V
+     - 0 C
+
+The views carry no date, path or tool banner, so they are byte-reproducible.
+Two runs of the view sessions on run 13's database gave identical files. A
+new layout of either revision only needs ``make views eco-views`` and the two
+copy targets, which read whatever database the build holds.
+
+The scan ports need care at the top. The models keep a timing arc to each
+``scan_out`` pin, although the block's functional constraints cut the scan
+ports, because exceptions given with ``-to`` are not carried into the model.
+The top should therefore cut ``scan_in`` and ``scan_out`` in its functional
+mode, as the block does. ``scan_en`` is held at 0 in the models and has no
+arcs.
+
+Outline and pins
+----------------
+
+The die is 245.70 x 122.85 um (30,184 um2) with its origin at the south-west
+corner and its long side north. It is the same in both revisions and has been
+fixed since the RTL freeze. Signal pins sit on the north and west edges only,
+each 0.024 um wide and reaching 0.084 um into the die. The east and south
+edges have no signal pins.
+
+North edge, pins on M5, listed west to east, with the x of each pin's centre
+(from the LEF of each run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, in order
+     - Run
+     - First pin, um
+     - Last pin, um
+     - Pitch, um
+   * - ``in_data[0..127]``, ``in_tag[0..7]``, ``in_last``, ``in_valid``,
+       ``in_ready``
+     - 13 and 14
+     - 9.996
+     - 89.484
+     - 0.576
+   * - ``out_data[0..127]``, ``out_tag[0..7]``, ``out_last``, ``out_valid``,
+       ``out_ready``
+     - 13
+     - 125.004
+     - 184.620
+     - 0.432
+   * - the same egress group
+     - 14
+     - 164.988
+     - 224.604
+     - 0.432
+
+West edge, pins on M4, listed south to north, with the y of each pin's centre
+(run 13, the same in run 14). Within each range the pins follow one another
+at 2.112 or 2.160 um, the nearest M4 tracks to an even spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, in order
+     - y, um
+   * - ``scan_in[0]``, ``scan_out[0]``, up to ``scan_in[7]``, ``scan_out[7]``
+     - 3.228 to 35.580
+   * - ``clk``, ``rst_n``, ``scan_en``, ``ring_clk``, ``ring_rst_n``
+     - 37.740 to 46.332
+   * - ``ring_in_frame``, ``ring_in_data[0..7]``
+     - 48.492 to 65.724
+   * - ``ring_out_data[0..7]``, ``ring_out_frame``
+     - 67.884 to 85.116
+   * - ``scan_in[8]``, ``scan_out[8]``, up to ``scan_in[15]``, ``scan_out[15]``
+     - 87.276 to 119.628
+
+Change-order move
+~~~~~~~~~~~~~~~~~
+
+The change order asks for the egress group to move 40 um east. M5 tracks start
+at x = 0.012 um with a pitch of 0.048 um, and 40 um is 833.3 tracks, so a move
+of exactly 40 um would take every egress pin off its track. The script moves
+each pin by 833 tracks instead, which is 39.984 um, keeping the layer, the
+pin size, the 0.432 um pitch and the order. The group then ends 21.1 um from
+the north-east corner (run 14).
+
+The neighbour has to move its matching pins by the same 39.984 um. A move of
+40.000 um on its side would leave every pair 16 nm apart, a third of a track,
+and the top's wires would need a jog at each of the 139 pins.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use inside the block
+   * - M1
+     - cell pins and supply rails, no signal wire
+   * - M2
+     - signal routing, supply rails
+   * - M3
+     - signal routing
+   * - M4
+     - signal routing, clocks, west pins
+   * - M5
+     - signal routing, clocks, north pins, supply straps
+   * - M6, M7
+     - signal routing, clocks, supply straps
+   * - M8
+     - supply straps only
+   * - M9
+     - supply straps only, which are the block's supply pins
+
+Sign-off found no net above M7 (run 13). The LEF abstract obstructs every
+layer from M1 to M9 over the whole outline, pins excepted, so nothing of the
+chip routes over the block. The top reaches each pin from outside the edge,
+on the pin's own layer.
+
+Standard cells and SRAMs stay inside the core, which is inset 1.08 um from
+every die edge (``floorplan(core_margin)`` in ``flow/settings.tcl``), and
+every SRAM keeps a halo of 1.08 um to the rows. The M9 straps stop at least
+0.82 um short of the north and south edges. The north edge east of the egress
+group was left free for the change order's move, and the pin script keeps at
+least 10 um between the moved group and the north-east corner
+(``pins(corner_clearance)``).
+
+Supply
+------
+
+The block's ``VDD`` and ``VSS`` pins are its M9 straps: 45 straps a net, each
+1.6 um wide, at a pitch of 5.4 um per net, running north to south from y =
+1.071 um to 121.779 um (``VDD``) or 122.03 um (``VSS``). The first ``VSS``
+strap starts at x = 1.63 um and the first ``VDD`` strap at x = 4.33 um. The
+power grid below them is derived in ``doc/specification.rst``.
+
+The drop figures assume that the chip is flip-chip mounted with micro-bumps on
+a 40.95 um grid, six by three over each slice, with ``VDD`` and ``VSS``
+alternating in a checkerboard. Each bump lands on a 16 um pad that connects to
+the M9 straps of its own net lying wholly under it. Counted from the block's
+origin, the bump centres lie at x = 20.475 + 40.95 i and y = 20.475 + 40.95 j
+(i = 0 to 5, j = 0 to 2), with ``VDD`` where i + j is even and ``VSS`` where
+it is odd. For example, the south-west bump at (20.475, 20.475) um is ``VDD``
+and its east neighbour at (61.425, 20.475) um is ``VSS``. Sign-off feeds each
+rail at 75 points where those pads meet the straps (``[power]`` in
+``signoff/imphal_cfi.toml``, ``runs/04_power_grid.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13
+     - Run 14
+   * - Static drop, ``VDD`` (limit 3%)
+     - 1.54% (10.8 mV)
+     - 1.54% (10.8 mV)
+   * - Static drop, ``VSS`` (limit 3%)
+     - 1.56% (10.9 mV)
+     - 1.56% (10.9 mV)
+
+The chip's bump map must put a bump of the right net at each of those 18
+places, with the slice's origin on the grid as above. If the chip's bumps lie
+elsewhere or the nets are swapped, these figures no longer hold, and sign-off
+has to be run again with the chip's bump positions as the power sources. The
+drop in the bumps, the package and the chip's wiring above M9 comes on top of
+the block's own, since the two add.
+
+Clocks
+------
+
+``clk`` runs the datapath at 900 ps and ``ring_clk`` the ring at 10 ns. The
+two are asynchronous to each other. Both enter on the west edge and each
+drives its own tree inside the block. The clock report (``make
+clock-report``) gives the early arrival at every flop's clock pin on extracted
+wires, and sign-off gives the mean arrival that the port budgets count from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Flops
+     - Insertion delay at the flops, ps (min, mean, max)
+     - Skew, ps
+     - Mean arrival for the port budgets, ps
+   * - ``clk``
+     - SS
+     - 11,168
+     - 286.9, 325.0, 370.4
+     - 83.5
+     - 350.0
+   * - ``clk``
+     - TT
+     - 11,168
+     - not reported
+     - not reported
+     - 256.2
+   * - ``clk``
+     - FF
+     - 11,168
+     - 166.1, 188.4, 205.8
+     - 39.7
+     - 203.2
+   * - ``ring_clk``
+     - SS
+     - 906
+     - 207.8, 211.8, 217.9
+     - 10.1
+     - 233.3
+   * - ``ring_clk``
+     - TT
+     - 906
+     - not reported
+     - not reported
+     - 174.9
+   * - ``ring_clk``
+     - FF
+     - 906
+     - 124.8, 128.1, 133.8
+     - 9.0
+     - 141.5
+
+All figures are from run 13. The change order froze the clock tree, and run
+14's sign-off gave the same mean arrivals within 0.1 ps.
+
+Every port delay in the block's constraints counts from the mean clock
+arrival at the registers, not from the clock pin (``constraints/func.sdc``,
+``doc/constraints.rst``). Once the tree is built, the constraints refer each
+budget to the register whose arrival lies nearest the mean, and the SDC among
+the views names that register. For example, the 360 ps that the dwell buffer
+may take on ``in_data`` in the base revision are counted from the clock edge
+as it reaches that register, which is the mean arrival of the table above
+after the edge at the ``clk`` pin.
+
+The top therefore balances its own registers on the ingress and egress paths
+against that mean arrival. It can take the block's ``clk`` pin as a sink whose
+insertion delay is the mean arrival of the table above, at each corner. The
+Liberty models give the spread of arrivals inside the block as the minimum and
+maximum clock tree paths of ``clk`` (222.4 and 397.0 ps at SS and the fastest
+input transition, run 13). The block keeps its own port registers within 45 ps
+of the mean, and did so within 29.8 ps at SS in run 13. The ring ports have
+4.5 ns of each 10 ns period, so ``ring_clk`` needs no balancing beyond hold.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Base revision
+     - Change-order revision
+   * - ``in_valid``, ``in_data``, ``in_tag``, ``in_last`` (input delay)
+     - 360 ps
+     - 450 ps
+   * - ``out_valid``, ``out_data``, ``out_tag``, ``out_last`` (output delay)
+     - 360 ps
+     - 495 ps
+   * - ``in_ready`` (output), ``out_ready`` (input)
+     - 360 ps
+     - 360 ps
+   * - ring ports
+     - 4.5 ns
+     - 4.5 ns
+
+Every port also has a minimum delay of 0, so the neighbour may launch on the
+clock edge. The worst egress output setup slack at SS was +319.8 ps in run
+13 and +141.7 ps in run 14.
+
+Resets and start-up
+-------------------
+
+Both reset pins are asynchronous and active low, and each is synchronized
+inside the block in its own clock domain. The chip must therefore keep both
+clocks running while a reset pin is low, and hold each pin low for at least
+three cycles of its own clock. ``doc/interface.rst`` gives how many edges each
+reset takes to act and to end.
+
+At power-up the chip asserts ``rst_n`` and ``ring_rst_n`` together, and may
+release them in either order. The core holds its reset 64 cycles longer than
+its synchronizer, which covers the four ``ring_clk`` edges that the ring needs
+to return its registers to their defaults. When the core reset ends, the ring
+reloads the core's settings by itself, and ``in_ready`` rises within about 10
+``ring_clk`` cycles. A slice therefore takes tiles with the default settings
+(identity whitening, full window, power shift 27, ``LANE`` = ``0x10100402``)
+without any action from the host. To start with other settings, the host
+writes the configuration registers and then ``COMMIT``.
+
+A core reset alone drops every tile in flight and leaves the ring running.
+A ring reset alone returns the ring registers to their defaults while the core
+keeps running on its last settings. The outcome of a reset in each phase of a
+commit is tabulated in ``doc/interface.rst``.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring is a daisy chain. The host drives ``ring_in_*`` of the first slice,
+and ``ring_out_*`` of each slice drives ``ring_in_*`` of the next. Every
+slice passes each byte through one output register, so it adds exactly one
+``ring_clk`` cycle. A frame is 7 bytes, and its first byte is a hop count
+that each slice decrements. The host reaches the *k*-th slice of the chain
+with hop count *k*. The order in which the chip wires the slices is thus the
+addressing, and the host software must know it.
+
+For example, a host that sets the power shift of the fifth slice to 27 sends
+``05 02 03 1B 00 00 00``. The fifth slice performs the write and sends on
+``00 82 03 1B 00 00 00``, which passes the remaining slices unchanged. In a
+chain of 16 slices each byte leaves the last slice 16 ``ring_clk`` cycles
+after it entered the first.
+
+Scan
+----
+
+Every flop is a scan flop, and the flops are stitched by placement into 16
+chains. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``,
+so no chain changes clock and none needs a lockup latch. The scan flop
+(``SDFH``) has only an inverted output, so every flop inverts the bit it
+passes on, and a chain of odd length delivers its input inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``clk``
+     - 744
+     - true
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - ``clk``
+     - 745
+     - inverted
+   * - 15
+     - ``ring_clk``
+     - 906
+     - true
+
+These are run 13's chains (``build/imphal_cfi/reports/scan_chains.txt``),
+12,074 flops in all, and the change order kept them. The order of the flops
+in each chain is in ``build/imphal_cfi/scan_chains.tsv`` (chain, clock,
+position, instance), which pattern generation needs.
+
+During shift the tester holds ``scan_en`` at 1, which selects every scan
+input and opens every clock gate, and holds ``rst_n`` and ``ring_rst_n``
+high. It drives ``scan_in[15:0]``, pulses ``clk`` and ``ring_clk`` at 10 ns,
+and reads ``scan_out[15:0]``. The shift mode (``constraints/shift.sdc``)
+gives every port 4.5 ns of the 10 ns period and a minimum delay of 0. In
+run 13, sign-off found a shift setup slack of +594.6 ps at SS and a hold
+slack of +10.0 ps at FF. In functional mode ``scan_en`` must be 0.
+
+``make scan-shift`` shifts a stream through every chain of the routed netlist
+and checks each length and polarity (``doc/verification_scan.rst``). Capture
+has not been simulated, and no test patterns or fault coverage exist yet.
+
+Power
+-----
+
+Sign-off measured the power on the testbench's sustained workload run
+(29.6 us of traffic), at the TT corner in functional mode. The activity comes
+from a simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13
+     - Run 14
+   * - Total power on the workload
+     - 126.2 mW
+     - 126.2 mW
+   * - SRAMs
+     - 105.4 mW
+     - 105.4 mW
+   * - Flops
+     - 9.7 mW
+     - 9.7 mW
+   * - Logic
+     - 7.1 mW
+     - 7.1 mW
+   * - Clock tree
+     - 4.0 mW
+     - 4.0 mW
+
+The SRAM figure is each SRAM's Liberty power, about 3 mW, plus the power that
+the specification assumes at full rate: 2.5 mW for each 256x32 bank and 1 mW
+for each other SRAM (``[power]`` in ``signoff/imphal_cfi.limits.toml``). At
+0.7 V the total is about 180 mA on each rail.
+
+Every SRAM has a typical-only Liberty view (0.7 V, 25 C), which the SS and FF
+sessions use as well. So these rest on a typical-only model and are
+estimates: the SRAMs' share of power, and with it the total and the static
+drop above, every slack through an SRAM (derated by 10% in place of 5%), and
+the SRAMs' clock lead over their driving flops.
+
+Not checked
+-----------
+
+The views were checked only against the build, by the ``rebuilt`` check of
+both sign-off configurations. No chip-level flow has read them, and no flat
+timing of a top with them has been run. The DRC deck ran on 65 of the die's
+325 windows in runs 13 and 14.
