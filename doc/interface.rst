@@ -108,10 +108,65 @@ tag. Every beat that leaves is counted in ``GATES_SENT``.
 ``in_ready`` drops for at least one cycle after beat 511 is taken, so a tile
 costs at least 513 cycles at the pin. It is also low while both corner-turn
 buffers are in use, while a commit drains the slice, while the core needs a
-configuration, and during and after a core reset as described below. At six
-lanes the slice sustains one gate per 342 cycles at the worst case, so a
-steady source sees ``in_ready`` low for long stretches. Results leave in the
+configuration, and during and after a core reset as described below. The
+slice sustains one gate per ``ceil(2048 / LANES)`` cycles at the worst case,
+683 at the three lanes of this build, so a steady source sees ``in_ready`` low
+for long stretches. Results leave in the
 order the tiles were accepted.
+
+Result timing
+-------------
+
+The cycle in which a result beat leaves is fixed by the tile's data and by
+``out_ready``. The rules below give it for a tile that is alone in the slice,
+which means that it enters an empty slice and that no other beat is taken at
+the ingress until its gate 7 has left. The spectral engine starts a spectrum
+only on its own 64-cycle frame, so the first result follows beat 511 after a
+delay that also depends on where that frame stands. Times are therefore
+counted from the first bin of the tile's first spectrum, and the beats of
+gates 1 to 7 are fixed relative to the beat of gate 0.
+
+The 32 spectra of a tile leave the engine in the order gate 0 to 7, sub-gate
+0 to 3, and the first bins of two spectra are at least 64 cycles apart. The
+first bin goes to the lowest-numbered idle lane, or waits until a lane is
+idle. A lane then needs the cycles below to have its result ready, where the
+spectrum took *P* passes with notch half-widths *W*\ :sub:`1` to
+*W*\ :sub:`P` (the specification gives how they are chosen).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - first bin to the sums of the loaded spectrum
+     - 69
+   * - each pass, fit and sweep, of half-width *W*
+     - 2 *W* + 82
+   * - last sweep to the result, after a stop test
+     - 9
+   * - last sweep to the result, after the fourth pass
+     - 2
+   * - result taken to the lane's next first bin, at least
+     - 2
+
+The integrator takes one ready result a cycle, the lowest-numbered lane
+first, except in the cycle of a hand-off, in which no result is taken. A
+result that meets a hand-off waits exactly one cycle and is still ready in the
+next. A gate is handed off in the first cycle in which its four results were
+taken in earlier cycles, every older gate has been handed off and
+``out_valid`` is low, and ``out_valid`` rises in the next cycle. With
+``out_ready`` high, a beat therefore rises 2 cycles after its gate's last
+result is taken, and no sooner than 2 cycles after the previous beat was
+taken.
+
+For example, the ``mixed_a`` tile of the test cases under the reset settings
+gives beats 0, 320, 636, 1014, 1330, 1648, 2024 and 2344 cycles after the beat
+of gate 0 when ``out_ready`` stays high. When ``out_ready`` is held low until
+1009 cycles after that beat, gates 1, 2 and 3 rise 1011, 1013 and 1015 cycles
+after it. The last result of gate 3 (in lane 0) is ready in the cycle of
+gate 2's hand-off and waits one cycle, so gate 3 leaves one cycle later than
+it would behind an idle egress.
 
 Register ring
 -------------

@@ -21,8 +21,16 @@ sub-gate *s*) comes from beat 8 *p* + *g*. Each spectrum goes through the
 window, FFT and power (``model/spectral.py``) and the clutter-fit lane
 (``model/lane.py``), and the four lane results of a gate are summed and scaled
 into one result beat (``model/datapath.py``). ``run_tile(beats, config)``
-returns the 8 result beats of a tile in gate order. The model does not model
-time, so it says nothing about latency or throughput.
+returns the 8 result beats of a tile in gate order.
+
+``model/timing.py`` adds the cycles. From the notch half-width of every pass
+of the 32 spectra it follows the rules of the result timing in
+``interface.rst`` cycle by cycle (the engine's first bins, the three lanes,
+the integrator's port and the egress register) and gives the cycle of each of
+the 8 beats of a tile that is alone in the slice, with ``out_ready`` high or
+held low until a given cycle. It says nothing about tiles that share the
+slice, or about throughput. ``python3 model/timing.py`` runs its own
+self-test on equal spectra.
 
 Running ``python3 model/cfi_model.py`` runs its self-test. It checks that a
 silent tile gives zero results, that complex tones placed in some gates land in
@@ -49,6 +57,11 @@ bench checks so that a file read short is never taken for a pass.
        32 window coefficients, then shift, W0, M, margin and frac
    * - ``expected.hex``
      - 8 result beats for every pair of tile and settings, tile-major
+   * - ``timing.hex``
+     - for every pair, the cycles of the 8 result beats of the tile alone in
+       the slice with ``out_ready`` high, 16 bits each; then the held-egress
+       case of the ``single`` run (tile, settings and release) and its 8
+       cycles
    * - ``manifest.txt``
      - for every pair, the pass count and last notch half-width of each of
        the 32 spectra, and the number of saturated power bins
@@ -194,6 +207,14 @@ Besides the data, every run checks:
 
 * tags, gate order and ``out_last`` on gate 7 only, and that tiles come out in
   the order they went in;
+* the result timing of every tile that is alone in the slice while
+  ``out_ready`` stays high (or is held as in ``single``): the cycle in which
+  each of gates 1 to 7 is offered, counted from the cycle gate 0 is offered,
+  must equal ``timing.hex`` for the settings that the tile's results matched.
+  In the Verilator pass of the twelve runs with this check, 34 tiles were
+  timed: 12 in ``fit_sweep``, 10 in ``core_reset_phases``, 5 in
+  ``ring_reset``, 3 in ``core_reset`` and 2 each in ``single`` and
+  ``arithmetic``. The other runs overlap their tiles or vary ``out_ready``;
 * that a result beat stays unchanged while ``out_valid`` is high and
   ``out_ready`` low, and that ``in_ready`` is low in the cycle after beat 511;
 * that ``in_ready`` and ``out_valid`` are low from the fourth clock edge after
@@ -238,10 +259,13 @@ of ``design_review.rst``.
      - Reads every register back to back after reset, sends frames for the
        next slice and with hop count 0, unknown operations, writes with
        unused bits, a write to read-only registers and a write cut after 5
-       bytes. Then one tile at the reset settings, 4,000 cycles of silence, and
-       the counters.
-     - finding 1
-     - 13,600
+       bytes. Then one tile at the reset settings and 4,000 cycles of
+       silence. A second ``mixed_a`` tile follows with the egress held until
+       the release in ``timing.hex``, so that gate 2's hand-off meets the
+       last result of gate 3 in lane 0 (the example in ``interface.rst``).
+       Both tiles must be timed, and the counters are read last.
+     - finding 1, result timing
+     - 17,100
    * - ``backpressure``
      - Four tiles with ``typical`` settings, the ingress offering a beat in
        30 to 90 percent of cycles and the egress ready in random bursts, while
@@ -348,9 +372,42 @@ Sign-off draws mutants of the RTL and runs every bench run on each. Two
 survivors of the first draw are caught by the ``quiet`` tile in the
 ``arithmetic`` run: an error of 2 in the dropped bits of the imaginary
 twiddle product after stage 2, and the sign test of the exponent moved by one
-LSB, which gives 2^28 - 1 instead of 0 for a fitted value of -1. Three
-survivors remain. No input at the ports can show them, and each stays listed
-here as a weakness of the bench:
+LSB, which gives 2^28 - 1 instead of 0 for a fitted value of -1.
+
+A third survivor of run 13's sign-off was in ``cfi_lane.sv``: lane 0's
+``res_valid`` inverted, instead of held, while ``res_ready`` is low. Lane 0
+sees ``res_ready`` low with a result ready only in the cycle of a hand-off,
+and the mutant then drops the result for one cycle and offers it again, so
+it is taken one cycle late. It is neither lost nor changed, and gates still
+leave in order. Only the cycle of ``out_valid`` moves, which the bench did not
+check, and in none of the twelve runs did a hand-off meet a lane 0 result.
+The result timing in ``interface.rst`` now fixes that cycle, and the held
+tile of ``single`` puts gate 2's hand-off on the last result of gate 3 in
+lane 0. We saw the new check fail on a scratch copy of the RTL with the
+mutated line in lane 0 alone: in a Verilator pass of the twelve runs,
+``single`` failed with gate 3 offered 1016 cycles after gate 0 against 1015,
+and gates 4 to 7 one cycle late, while the other eleven runs passed.
+
+``signoff run signoff/imphal_cfi.toml --only mutants`` on the RTL of run 13
+with this bench drew the same 50 mutants and now catches this one in
+``single``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off mutant check
+     - All mutants
+     - Control mutants
+   * - run 13 (``runs/signoff.csv``)
+     - 93.3%, 28 of 30
+     - 95.0%, 19 of 20
+   * - with the result timing check
+     - 96.7%, 29 of 30
+     - 95.0%, 19 of 20
+
+Two survivors remain. No input at the ports can show them, and each stays
+listed here as a weakness of the bench:
 
 .. list-table::
    :header-rows: 1
@@ -358,16 +415,6 @@ here as a weakness of the bench:
 
    * - Mutant
      - Why the ports cannot show it
-   * - ``cfi_lane.sv``, lane 0: ``res_valid`` inverted, instead of held,
-       while ``res_ready`` is low
-     - A held result drops for one cycle and comes back, because
-       ``res_ready`` follows ``res_valid``, and it is taken one cycle later.
-       It is neither lost nor changed, the sums of a gate do not depend on
-       the order of its results, and gates still leave in order, so only the
-       cycle of ``out_valid`` moves. ``interface.rst`` fixes no latency, and
-       the bench checks none. The same change in every lane passed every run
-       in a debug build, with the held lanes of ``arithmetic`` delayed by one
-       cycle.
    * - ``cfi_lane_fit.sv``, lane 1: ``c`` loaded in every cycle of the solve
        instead of at step 7
      - The loads before step 7 are overwritten at step 7. After it, while
@@ -383,12 +430,11 @@ here as a weakness of the bench:
        step leaves it. ``at_edge`` needs ``position`` = W + 1, which is at
        least 2, so the extra load never happens.
 
-The last two are equivalent in every state that can be reached from reset,
-but the proof in sign-off does not settle within its time. A debug build with
-probes in the lanes confirmed over all twelve runs that the sweep never asked
-for the multiplier while a fit was at step 5 or later, and that ``at_edge``
-and ``negative_side`` were never both set outside stepping. The first is a
-gap of a bench that checks values and order but not cycle timing.
+Both are equivalent in every state that can be reached from reset, but the
+proof in sign-off does not settle within its time. A debug build with probes
+in the lanes confirmed over all twelve runs that the sweep never asked for
+the multiplier while a fit was at step 5 or later, and that ``at_edge`` and
+``negative_side`` were never both set outside stepping.
 
 Not covered
 -----------
@@ -407,4 +453,6 @@ The bench checks function at the ports. It does not cover:
   test covers;
 * scan shift, clock-gate power saving and timing, which have their own
   checks;
-* latency, beyond the watchdog of each run.
+* the result timing of tiles that share the slice, and the delay from beat
+  511 to the first bin, which depends on the phase of the engine's frame.
+  Only the watchdog of each run bounds them.

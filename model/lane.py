@@ -131,8 +131,9 @@ def curve(coefficients, k):
 def lane(powers, w0, m, margin, frac, trace=None):
     """Run one spectrum (64 powers in natural order) through the lane.
 
-    Returns the result fields and the last pass's notch half-width and pass
-    count. With a list given as trace, one dict per pass is appended to it.
+    Returns the result fields, the last pass's notch half-width, the pass
+    count and the half-width of every pass. With a list given as trace, one
+    dict per pass is appended to it.
     """
     if len(powers) != BINS:
         raise ValueError('a spectrum has %d bins' % BINS)
@@ -144,7 +145,9 @@ def lane(powers, w0, m, margin, frac, trace=None):
     fit_sums = sums([log_power(p) for p in memory], width, count)
     removed_before = 0
     total = total_load
+    widths = []
     for number in range(1, PASSES + 1):
+        widths.append(width)
         coefficients = fit(fit_sums, width, count)
         for k in range(-width, width + 1):
             memory[bin_of(k)] = exp_power(curve(coefficients, k))
@@ -181,6 +184,7 @@ def lane(powers, w0, m, margin, frac, trace=None):
         'clutter': max(0, removed),
         'width': width,
         'passes': number,
+        'widths': widths,
     }
 
 

@@ -7,6 +7,7 @@ package cfi_tb_pkg;
   localparam int TILE_BEATS = 512;
   localparam int CONFIG_WORDS = 64;
   localparam int GATES = 8;
+  localparam int HELD_LINES = 2;
   localparam logic [127:0] END_MARKER = {16{8'ha5}};
 
   // Tiles, in the generator's order

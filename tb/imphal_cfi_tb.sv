@@ -64,6 +64,7 @@ module imphal_cfi_tb;
   logic [127:0] tile_mem [TILES * TILE_BEATS + 1];
   logic [15:0]  config_mem [CONFIGS * CONFIG_WORDS + 1];
   logic [127:0] expected_mem [TILES * CONFIGS * GATES + 1];
+  logic [127:0] timing_mem [TILES * CONFIGS + HELD_LINES + 1];
 
   // Run state. Variables that other processes change are initialized where
   // they are declared, because Verilator treats an assignment at the top of an
@@ -230,6 +231,45 @@ module imphal_cfi_tb;
   int           tiles_dropped_seen = 0;
   int           used_config[$];
 
+  // Result timing of a tile alone in the slice, from the cycle each beat was
+  // offered. The tile counts only if it entered an empty slice, no other beat
+  // came in before its last gate left, and out_ready was always high or held
+  // low until the release.
+  longint       offer_cycle = 0;
+  longint       offered [GATES];
+  longint       release_cycle = -1;
+  int           held_release = 0;
+  bit           timing_active = 1'b0;
+  bit           timing_clean = 1'b0;
+  bit           timing_held = 1'b0;
+  bit           timing_tile_in = 1'b0;
+  logic [7:0]   timing_tag;
+  int           timed_tiles = 0;
+
+  task automatic check_timing(int tile, int cfg);
+    logic [127:0] expected;
+    longint       got;
+    longint       want;
+    if (timing_held) begin
+      if (tile != int'(timing_mem[TILES * CONFIGS][47:32]) || cfg != int'(timing_mem[TILES * CONFIGS][31:16])) begin
+        fail($sformatf("held egress on tile %s with %s, which has no held timing", tile_name(tile), config_name(cfg)));
+        return;
+      end
+      expected = timing_mem[TILES * CONFIGS + 1];
+    end else begin
+      expected = timing_mem[tile * CONFIGS + cfg];
+    end
+    timed_tiles++;
+    for (int gate = 1; gate < GATES; gate++) begin
+      got = offered[gate] - offered[0];
+      want = longint'(expected[16 * gate +: 16]) - longint'(expected[15:0]);
+      if (got != want) begin
+        fail($sformatf("tile %s with %s%s: gate %0d offered %0d cycles after gate 0, expected %0d",
+                       tile_name(tile), config_name(cfg), timing_held ? ", egress held" : "", gate, got, want));
+      end
+    end
+  endtask
+
   task automatic core_reset_acted();
     for (int index = 0; index < records.size(); index++) begin
       records[index].droppable = 1'b1;
@@ -238,6 +278,8 @@ module imphal_cfi_tb;
       tiles_dropped_seen++;
     end
     tile_open = 1'b0;
+    timing_active = 1'b0;
+    timing_tile_in = 1'b0;
     tiles_framed = 0;
     tiles_misframed = 0;
     gates_received = 0;
@@ -278,6 +320,14 @@ module imphal_cfi_tb;
       end
     end
     tiles_checked++;
+    if (timing_active && open_record.tag == timing_tag) begin
+      timing_active = 1'b0;
+      timing_tile_in = 1'b0;
+      release_cycle = -1;
+      if (matched && timing_clean) begin
+        check_timing(open_record.tile, used_config[used_config.size() - 1]);
+      end
+    end
     if (matched) begin
       return;
     end
@@ -323,6 +373,7 @@ module imphal_cfi_tb;
       fail($sformatf("out_last is %0d on gate %0d of tag %0d", last, open_gate, open_record.tag));
     end
     open_beats[open_gate] = data;
+    offered[open_gate] = offer_cycle;
     open_gate++;
     if (open_gate == GATES) begin
       tile_open = 1'b0;
@@ -347,7 +398,8 @@ module imphal_cfi_tb;
     READY_ON,
     READY_OFF,
     READY_RANDOM,
-    READY_BURSTS
+    READY_BURSTS,
+    READY_HELD
   } ready_mode_t;
 
   job_t        jobs[$];
@@ -367,8 +419,18 @@ module imphal_cfi_tb;
 
     // transfer at this edge
     if (in_valid && in_ready && job_active) begin
+      if (timing_tile_in) begin
+        timing_clean = 1'b0;
+      end
       if (beat == 0) begin
         tiles_started++;
+        if (job.framing == FRAMED && !timing_active && outstanding() == 0 && ready_mode inside {READY_ON, READY_HELD}) begin
+          timing_active = 1'b1;
+          timing_clean = 1'b1;
+          timing_held = ready_mode == READY_HELD;
+          timing_tile_in = 1'b0;
+          timing_tag = job.tag;
+        end
         if (job.framing == FRAMED) begin
           records.push_back('{tag: job.tag, tile: job.tile, gen_low: gen_floor,
                               gen_high: gen_config.size() - 1, droppable: 1'b0});
@@ -376,6 +438,9 @@ module imphal_cfi_tb;
       end
       beat++;
       ready_drop_due = beat == TILE_BEATS && job.framing == FRAMED;
+      if (timing_active && !timing_tile_in && job.tag == timing_tag && beat == TILE_BEATS) begin
+        timing_tile_in = 1'b1;
+      end
       if (beat == job.beats) begin
         job_active = 1'b0;
         if (job.framing == FRAMED) begin
@@ -424,6 +489,7 @@ module imphal_cfi_tb;
       READY_ON: out_ready <= 1'b1;
       READY_OFF: out_ready <= 1'b0;
       READY_RANDOM: out_ready <= core_below(100) < ready_percent;
+      READY_HELD: out_ready <= release_cycle >= 0 && cycle + 1 >= release_cycle;
       default: begin
         if (core_below(1000) < 4) begin
           out_ready <= !out_ready;
@@ -470,6 +536,15 @@ module imphal_cfi_tb;
       if (!in_reset_window && last_out_valid && !last_out_ready &&
           (!out_valid || out_data !== last_out_data || out_last !== last_out_last || out_tag !== last_out_tag)) begin
         fail("a result beat changed or left before it was taken");
+      end
+      if (out_valid && !(last_out_valid && !last_out_ready)) begin
+        offer_cycle = cycle;
+        if (timing_active && timing_held && release_cycle < 0) begin
+          release_cycle = cycle + held_release;
+        end
+      end
+      if (timing_active && ready_mode != (timing_held ? READY_HELD : READY_ON)) begin
+        timing_clean = 1'b0;
       end
       if (!in_reset_window && out_valid && out_ready) begin
         take_result(out_data, out_last, out_tag);
@@ -951,6 +1026,20 @@ module imphal_cfi_tb;
     core_cycles(4000);
     if (gates_received != GATES) begin
       fail($sformatf("a single tile gave %0d result beats", gates_received));
+    end
+
+    // The egress is held and then released so that a hand-off meets the last
+    // result of a gate in lane 0, which must wait exactly one cycle.
+    if (int'(timing_mem[TILES * CONFIGS][31:16]) != CFG_DEFAULT) begin
+      fail("the held timing in tests/cases is not for the reset settings");
+    end
+    held_release = int'(timing_mem[TILES * CONFIGS][15:0]);
+    ready_mode = READY_HELD;
+    send(int'(timing_mem[TILES * CONFIGS][47:32]));
+    wait_drained("held egress");
+    ready_mode = READY_ON;
+    if (timed_tiles != 2) begin
+      fail($sformatf("%0d of 2 tiles were timed", timed_tiles));
     end
     check_counters("single tile");
   endtask
@@ -1527,8 +1616,9 @@ module imphal_cfi_tb;
     $readmemh("tests/cases/tiles.hex", tile_mem);
     $readmemh("tests/cases/configs.hex", config_mem);
     $readmemh("tests/cases/expected.hex", expected_mem);
+    $readmemh("tests/cases/timing.hex", timing_mem);
     if (tile_mem[TILES * TILE_BEATS] !== END_MARKER || config_mem[CONFIGS * CONFIG_WORDS] !== END_MARKER[15:0] ||
-        expected_mem[TILES * CONFIGS * GATES] !== END_MARKER) begin
+        expected_mem[TILES * CONFIGS * GATES] !== END_MARKER || timing_mem[TILES * CONFIGS + HELD_LINES] !== END_MARKER) begin
       fail("the vector files in tests/cases do not match the bench; run tests/cases/gen_cases.py");
       finish_run();
     end
@@ -1548,8 +1638,8 @@ module imphal_cfi_tb;
       "ring_reset": run_ring_reset();
       default: fail($sformatf("no run named %s", test_name));
     endcase
-    $display("run %s: %0d tiles checked, %0d dropped at resets, %0d core and %0d ring resets, %0d cycles",
-             test_name, tiles_checked, tiles_dropped_seen, core_resets, ring_resets, cycle);
+    $display("run %s: %0d tiles checked, %0d timed, %0d dropped at resets, %0d core and %0d ring resets, %0d cycles",
+             test_name, tiles_checked, timed_tiles, tiles_dropped_seen, core_resets, ring_resets, cycle);
     if (outstanding() > 0) begin
       fail($sformatf("%0d tiles never came out", outstanding()));
     end

@@ -15,6 +15,7 @@ import cfi_model  # noqa: E402
 import datapath  # noqa: E402
 import lane  # noqa: E402
 import spectral  # noqa: E402
+import timing  # noqa: E402
 
 HEADER = '// Made by tests/cases/gen_cases.py; edit the generator, not this file'
 CONFIG_WORDS = 64
@@ -376,6 +377,11 @@ def make_tiles():
     return tiles
 
 
+def pack_cycles(cycles):
+    """Eight beat cycles, 16 bits each, gate 0 in the low bits."""
+    return sum(cycle << (16 * gate) for gate, cycle in enumerate(cycles))
+
+
 def hex_lines(words, digits):
     return ['%0*x' % (digits, word) for word in words]
 
@@ -384,13 +390,32 @@ def summary(tile, cfg):
     results, lanes = cfi_model.run_tile(tile, cfg, detail=True)
     passes = [r['passes'] for r in lanes]
     widths = [r['width'] for r in lanes]
+    durations = [timing.lane_cycles(r['widths']) for r in lanes]
     saturated = 0
     coef = [cfi_model.signed16(c) for c in cfg['coef']]
     whitened = [cfi_model.datapath.whiten(beat, coef) for beat in tile]
     for samples in cfi_model.corner_turn(whitened):
         powers = spectral.spectrum(samples, cfg['window'], cfg['shift'])
         saturated += sum(1 for p in powers if p == POWER_MAX)
-    return results, passes, widths, saturated
+    return results, passes, widths, saturated, durations
+
+
+# The single run holds the egress on a second mixed_a tile under the default
+# settings and releases it so that a hand-off meets the last result of a gate
+# in lane 0. Lane 0 must then wait exactly one cycle.
+HELD_TILE = 'mixed_a'
+HELD_CONFIG = 'default'
+
+
+def held_release(durations):
+    """Release of out_ready, counted from gate 0's beat, and the beats that follow."""
+    free = timing.beat_cycles(durations)
+    for release in range(free[0] + 1, free[-1]):
+        waits = []
+        held = timing.beat_cycles(durations, release=release, waits=waits)
+        if any(number == 0 and last for number, _, last in waits):
+            return release - free[0], held
+    raise SystemExit('no release of the egress makes lane 0 wait for a hand-off')
 
 
 def generate():
@@ -413,17 +438,25 @@ def generate():
     files['configs.hex'] = lines
 
     lines = [HEADER]
+    timing_lines = [HEADER]
     manifest = [HEADER.replace('//', '#'), '# tile, config, passes and last notch half-width of each spectrum, saturated power bins']
     for tile_index, (name, beats) in enumerate(tiles):
         for cfg_index, cfg in enumerate(CONFIGS):
-            results, passes, widths, saturated = summary(beats, cfg)
+            results, passes, widths, saturated, durations = summary(beats, cfg)
             lines.append('// tile %s config %s' % (name, cfg['name']))
             lines += hex_lines(results, 32)
+            timing_lines.append('// tile %s config %s' % (name, cfg['name']))
+            timing_lines += hex_lines([pack_cycles(timing.beat_cycles(durations))], 32)
+            if (name, cfg['name']) == (HELD_TILE, HELD_CONFIG):
+                release, held = held_release(durations)
+                held_lines = ['// held egress: tile %s config %s, release, then beats' % (name, cfg['name'])]
+                held_lines += hex_lines([release | cfg_index << 16 | tile_index << 32, pack_cycles(held)], 32)
             pass_text = ''.join(str(p) for p in passes)
             width_text = ''.join(str(w) for w in widths)
             manifest.append('%d:%s %d:%s %s %s %d' % (tile_index, name, cfg_index, cfg['name'],
                                                      pass_text, width_text, saturated))
     files['expected.hex'] = lines
+    files['timing.hex'] = timing_lines + held_lines
     files['manifest.txt'] = manifest
 
     names = [name for name, _ in tiles]
@@ -446,7 +479,7 @@ def main():
 
     files = generate()
     # the bench checks this word after the last entry to see that the file was read whole
-    for name, digits in (('tiles.hex', 32), ('configs.hex', 4), ('expected.hex', 32)):
+    for name, digits in (('tiles.hex', 32), ('configs.hex', 4), ('expected.hex', 32), ('timing.hex', 32)):
         files[name] += ['// end marker', 'a5' * (digits // 2)]
     stale = []
     for name, lines in files.items():
