@@ -64,7 +64,7 @@ ci:
 
 # Every level to GDS, then the whole sign-off run and the project's own checks
 SIGNOFF_STEPS ?= signoff-whole xreset scan-shift signoff-floorplan signoff-slvt \
-                 clock-report clock-report-selftest \
+                 clock-report clock-report-selftest hold-table hold-table-selftest \
                  eco-check eco-check-selftest eco-equivalence eco-signoff
 .PHONY: signoff signoff-whole signoff-floorplan signoff-slvt
 signoff: final views eco
