@@ -106,10 +106,13 @@ model self-test or the layout run (``runs/``) that shows the case.
      - An SRAM clock advance set at SS shrinks to about 28 ps at FF, against
        58 ps of hold and uncertainty.
      - low
-     - The advance is set at FF (at least 40 ps there), and halos leave room
-       for one hold buffer per SRAM input.
-     - hold at FF in the whole sign-off runs on runs 9 and 13, each SRAM's
-       lead at FF and the hold-buffer count in ``runs/06_signoff.rst``
+     - The advance is required at FF (at least 40 ps there). The tree
+       builder aims at 110 ps at SS, which gives 48 ps or more at FF, and
+       halos leave room for one hold buffer per SRAM input.
+     - hold at FF in the whole sign-off runs on runs 9, 13 and 17, each
+       SRAM's lead at FF (``make clock-report``, which fails under 40 ps) and
+       the hold-buffer count in ``runs/06_signoff.rst`` and
+       ``runs/09_clock_and_scan.rst``
    * - 12
      - The limits set ``cells`` at twice the planned size, so the size check
        allows 255,000 cells where sign-off holds about 110,000 here.

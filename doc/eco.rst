@@ -153,12 +153,19 @@ it and not only on the ports.
 Results and open items
 ----------------------
 
-``runs/eco_first.rst`` records the first run, on the base of run 9, and
-``runs/07_eco.rst`` the run on the signed-off base of run 13, which is the
-delivered revision. On both bases the move cost the worst egress port 46 to
-55 ps at SS, all north ports kept positive slack under the new budgets, and
-no cell had to change. The revision on run 13 passed its whole sign-off run
-(``SIGNOFF PASS``) with 0 cells touched.
+``runs/eco_first.rst`` records the first run, on the base of run 9,
+``runs/07_eco.rst`` the run on the signed-off base of run 13, and
+``runs/09_clock_and_scan.rst`` run 18 on the base of run 17, which is the
+delivered revision. On the bases of runs 9 and 13 the move cost the worst
+egress port 46 to 55 ps at SS. On run 17 the worst egress output setup slack
+at SS went from +280.2 ps under the old 360 ps budget to +72.6 ps under the
+new 495 ps, so the move itself cost about 72 ps, against about 43 ps on run
+13. We have not traced the difference. The port registers of run 17 lie
+within 9.0 ps of the mean clock arrival at SS, against 29.8 ps in run 13, and
+the output budgets count from that mean. All north ports kept positive
+slack under the new budgets, and no cell had to change. The revisions on
+runs 13 and 17 each passed their whole sign-off run (``SIGNOFF PASS``) with 0
+cells touched.
 
 The script has not been tried on a base whose ports fail after the move.
 Its repair branch has only been run with a forced margin, and in that run it

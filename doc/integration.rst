@@ -6,10 +6,10 @@ Imphal-CFI is one slice of the clutter-filter integrator, and the chip holds
 neighbour, returns one result beat per range gate on the same edge, and hangs
 on a byte-wide register ring that runs through all slices on its own clock.
 The block is laid out flat in ASAP7 as ``imphal_cfi`` and is delivered in two
-revisions. The base revision is run 13 in ``runs/runs.csv``
-(``runs/06_signoff.rst``). The change-order revision is run 14
-(``runs/07_eco.rst``), which is run 13 with the egress pins moved east and
-larger port delays (``doc/eco.rst``). Both passed sign-off at their own
+revisions. The base revision is run 17 in ``runs/runs.csv``
+(``runs/09_clock_and_scan.rst``). The change-order revision is run 18, which
+is run 17 with the egress pins moved east and larger port delays
+(``doc/eco.rst``). Both passed sign-off at their own
 budgets, and every figure below names the run that gave it.
 
 Hand-off views
@@ -26,8 +26,8 @@ would otherwise be counted into every arc of the model.
    :header-rows: 1
 
    * - View
-     - Base revision (run 13)
-     - Change-order revision (run 14)
+     - Base revision (run 17)
+     - Change-order revision (run 18)
    * - GDS
      - ``build/imphal_cfi/final.gds``
      - ``build/imphal_cfi_eco/eco.gds``
@@ -81,7 +81,8 @@ The Liberty corners are those of the ASAP7 cell libraries:
      - 0 C
 
 The views carry no date, path or tool banner, so they are byte-reproducible.
-Two runs of the view sessions on run 13's database gave identical files. A
+Two runs of the view sessions on run 13's database gave identical files, and
+so did two on run 17's. A
 new layout of either revision only needs ``make views eco-views`` and the two
 copy targets, which read whatever database the build holds.
 
@@ -114,24 +115,24 @@ North edge, pins on M5, listed west to east, with the x of each pin's centre
      - Pitch, um
    * - ``in_data[0..127]``, ``in_tag[0..7]``, ``in_last``, ``in_valid``,
        ``in_ready``
-     - 13 and 14
+     - 17 and 18
      - 9.996
      - 89.484
      - 0.576
    * - ``out_data[0..127]``, ``out_tag[0..7]``, ``out_last``, ``out_valid``,
        ``out_ready``
-     - 13
+     - 17
      - 125.004
      - 184.620
      - 0.432
    * - the same egress group
-     - 14
+     - 18
      - 164.988
      - 224.604
      - 0.432
 
 West edge, pins on M4, listed south to north, with the y of each pin's centre
-(run 13, the same in run 14). Within each range the pins follow one another
+(run 17, the same in run 18). Within each range the pins follow one another
 at 2.112 or 2.160 um, the nearest M4 tracks to an even spread.
 
 .. list-table::
@@ -158,7 +159,7 @@ at x = 0.012 um with a pitch of 0.048 um, and 40 um is 833.3 tracks, so a move
 of exactly 40 um would take every egress pin off its track. The script moves
 each pin by 833 tracks instead, which is 39.984 um, keeping the layer, the
 pin size, the 0.432 um pitch and the order. The group then ends 21.1 um from
-the north-east corner (run 14).
+the north-east corner (run 18).
 
 The neighbour has to move its matching pins by the same 39.984 um. A move of
 40.000 um on its side would leave every pair 16 nm apart, a third of a track,
@@ -189,7 +190,7 @@ Layers and keep-outs
    * - M9
      - supply straps only, which are the block's supply pins
 
-Sign-off found no net above M7 (run 13). The LEF abstract obstructs every
+Sign-off found no net above M7 (run 17). The LEF abstract obstructs every
 layer from M1 to M9 over the whole outline, pins excepted, so nothing of the
 chip routes over the block. The top reaches each pin from outside the edge,
 on the pin's own layer.
@@ -226,14 +227,14 @@ rail at 75 points where those pads meet the straps (``[power]`` in
    :header-rows: 1
 
    * - Figure
-     - Run 13
-     - Run 14
+     - Run 17
+     - Run 18
    * - Static drop, ``VDD`` (limit 3%)
-     - 1.54% (10.8 mV)
-     - 1.54% (10.8 mV)
+     - 1.85% (12.9 mV)
+     - 1.85% (12.9 mV)
    * - Static drop, ``VSS`` (limit 3%)
-     - 1.56% (10.9 mV)
-     - 1.56% (10.9 mV)
+     - 1.54% (10.8 mV)
+     - 1.54% (10.8 mV)
 
 The chip's bump map must put a bump of the right net at each of those 18
 places, with the slice's origin on the grid as above. If the chip's bumps lie
@@ -263,9 +264,9 @@ wires, and sign-off gives the mean arrival that the port budgets count from.
    * - ``clk``
      - SS
      - 11,168
-     - 286.9, 325.0, 370.4
-     - 83.5
-     - 350.0
+     - 315.1, 320.8, 332.3
+     - 17.2
+     - 345.4
    * - ``clk``
      - TT
      - 11,168
@@ -275,30 +276,30 @@ wires, and sign-off gives the mean arrival that the port budgets count from.
    * - ``clk``
      - FF
      - 11,168
-     - 166.1, 188.4, 205.8
-     - 39.7
-     - 203.2
+     - 186.0, 190.2, 199.8
+     - 13.8
+     - 205.1
    * - ``ring_clk``
      - SS
      - 906
-     - 207.8, 211.8, 217.9
-     - 10.1
-     - 233.3
+     - 263.9, 266.7, 274.9
+     - 11.0
+     - 284.7
    * - ``ring_clk``
      - TT
      - 906
      - not reported
      - not reported
-     - 174.9
+     - 205.6
    * - ``ring_clk``
      - FF
      - 906
-     - 124.8, 128.1, 133.8
+     - 148.3, 151.1, 157.3
      - 9.0
-     - 141.5
+     - 161.3
 
-All figures are from run 13. The change order froze the clock tree, and run
-14's sign-off gave the same mean arrivals within 0.1 ps.
+All figures are from run 17. The change order froze the clock tree, and run
+18's sign-off gave the same mean arrivals within 0.1 ps.
 
 Every port delay in the block's constraints counts from the mean clock
 arrival at the registers, not from the clock pin (``constraints/func.sdc``,
@@ -313,9 +314,10 @@ The top therefore balances its own registers on the ingress and egress paths
 against that mean arrival. It can take the block's ``clk`` pin as a sink whose
 insertion delay is the mean arrival of the table above, at each corner. The
 Liberty models give the spread of arrivals inside the block as the minimum and
-maximum clock tree paths of ``clk`` (222.4 and 397.0 ps at SS and the fastest
-input transition, run 13). The block keeps its own port registers within 45 ps
-of the mean, and did so within 29.8 ps at SS in run 13. The ring ports have
+maximum clock tree paths of ``clk`` (226.1 and 353.0 ps at SS and the fastest
+input transition, run 17). The shortest paths are those to the SRAM clock
+pins, which the tree clocks ahead of the flops. The block keeps its own port
+registers within 45 ps of the mean, and did so within 9.0 ps at SS in run 17. The ring ports have
 4.5 ns of each 10 ns period, so ``ring_clk`` needs no balancing beyond hold.
 
 .. list-table:: Port budgets
@@ -338,8 +340,8 @@ of the mean, and did so within 29.8 ps at SS in run 13. The ring ports have
      - 4.5 ns
 
 Every port also has a minimum delay of 0, so the neighbour may launch on the
-clock edge. The worst egress output setup slack at SS was +319.8 ps in run
-13 and +141.7 ps in run 14.
+clock edge. The worst egress output setup slack at SS was +280.2 ps in run
+17 and +72.6 ps in run 18.
 
 Resets and start-up
 -------------------
@@ -385,33 +387,34 @@ after it entered the first.
 Scan
 ----
 
-Every flop is a scan flop, and the flops are stitched by placement into 16
-chains. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``,
-so no chain changes clock and none needs a lockup latch. The scan flop
-(``SDFH``) has only an inverted output, so every flop inverts the bit it
-passes on, and a chain of odd length delivers its input inverted.
+Every flop is a scan flop, and the flops form 16 chains. Chains 0 to 14 are
+clocked by ``clk`` and chain 15 by ``ring_clk``, so no chain changes clock and
+none needs a lockup latch. The chains are stitched after the clock tree is
+built, leaf cluster by leaf cluster, so their lengths differ a little. The
+scan flop (``SDFH``) has only an inverted output, so every flop inverts the
+bit it passes on, and a chain of odd length delivers its input inverted.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops each
+     - Flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0, 3, 4, 5, 9, 10, 11, 12, 13
      - ``clk``
-     - 744
+     - 758, 732, 756, 732, 738, 748, 736, 746, 754
      - true
-   * - 1, 3, 5, 7, 9, 11, 13, 14
+   * - 1, 2, 6, 7, 8, 14
      - ``clk``
-     - 745
+     - 735, 745, 743, 753, 757, 735
      - inverted
    * - 15
      - ``ring_clk``
      - 906
      - true
 
-These are run 13's chains (``build/imphal_cfi/reports/scan_chains.txt``),
+These are run 17's chains (``build/imphal_cfi/reports/scan_chains.txt``),
 12,074 flops in all, and the change order kept them. The order of the flops
 in each chain is in ``build/imphal_cfi/scan_chains.tsv`` (chain, clock,
 position, instance), which pattern generation needs.
@@ -421,8 +424,8 @@ input and opens every clock gate, and holds ``rst_n`` and ``ring_rst_n``
 high. It drives ``scan_in[15:0]``, pulses ``clk`` and ``ring_clk`` at 10 ns,
 and reads ``scan_out[15:0]``. The shift mode (``constraints/shift.sdc``)
 gives every port 4.5 ns of the 10 ns period and a minimum delay of 0. In
-run 13, sign-off found a shift setup slack of +594.6 ps at SS and a hold
-slack of +10.0 ps at FF. In functional mode ``scan_en`` must be 0.
+run 17, sign-off found a shift setup slack of +596.4 ps at SS and a hold
+slack of +10.4 ps at FF. In functional mode ``scan_en`` must be 0.
 
 ``make scan-shift`` shifts a stream through every chain of the routed netlist
 and checks each length and polarity (``doc/verification_scan.rst``). Capture
@@ -439,23 +442,23 @@ from a simulation without cell delays, so glitch power is left out.
    :header-rows: 1
 
    * - Figure
-     - Run 13
-     - Run 14
+     - Run 17
+     - Run 18
    * - Total power on the workload
-     - 126.2 mW
-     - 126.2 mW
+     - 127.0 mW
+     - 127.0 mW
    * - SRAMs
      - 105.4 mW
      - 105.4 mW
    * - Flops
-     - 9.7 mW
-     - 9.7 mW
+     - 9.9 mW
+     - 9.9 mW
    * - Logic
-     - 7.1 mW
-     - 7.1 mW
+     - 7.0 mW
+     - 7.0 mW
    * - Clock tree
-     - 4.0 mW
-     - 4.0 mW
+     - 4.7 mW
+     - 4.7 mW
 
 The SRAM figure is each SRAM's Liberty power, about 3 mW, plus the power that
 the specification assumes at full rate: 2.5 mW for each 256x32 bank and 1 mW
@@ -474,4 +477,5 @@ Not checked
 The views were checked only against the build, by the ``rebuilt`` check of
 both sign-off configurations. No chip-level flow has read them, and no flat
 timing of a top with them has been run. The DRC deck ran on 65 of the die's
-325 windows in runs 13 and 14.
+325 windows in each sign-off run, and further draws on run 17 are in
+``runs/10_release.rst``.

@@ -317,32 +317,27 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built by the router's tree builder with a skew bound of 30 ps,
-buffers of ``BUFx4`` to ``BUFx12`` in LVT, and clock wires on M4 to M7. SRAM
-clock pins are taken off the clock nets before the tree is built and hung back
-on it afterwards, each through its own buffer, so that the SRAM is clocked
-ahead of the flops that drive its inputs. The SRAM Liberty asks for 50 ps of
-hold at every corner (it is a typical-only view), while its 218 ps
-clock-to-output leaves the read side room. The advance is set at the FF
-corner, where tree delays shrink: the aim is at least 40 ps there, and the
-script climbs until 45 ps, since legalization and hold repair take a little
-back. Each SRAM's buffer starts on the leaf net of its nearest flops and
-climbs the tree one buffer at a time (``flow/sram_clock.tcl``,
-``runs/02_sram_clock.rst``).
+buffers of ``BUFx4`` to ``BUFx12`` in LVT, and clock wires on M4 to M7. The
+builder balances the branches behind the 14 clock gates on ``clk`` and the
+ring's gates on ``ring_clk`` against the free branches itself, so nothing is
+added to the tree once it is built.
 
-The lane SRAMs and the register file sit behind a clock gate, where climbing
-stops at the gate's output. Their lead there was only the depth of the gated
-subtree, 21 to 27 ps for the lane SRAMs. The script then puts a buffer below
-the gate that takes every load but the SRAM clock buffers, and moves the
-gate's own clock input one buffer up the tree: the flops below the gate keep
-about their arrival, and the SRAM gains the new buffer's delay. Only buffers
-are added, so the gated clock and the netlist's function stay as they were.
-Every SRAM then leads the mean of its 64 nearest flops by at least 46.9 ps at
-FF on the clock stage's estimated wires (``runs/06_signoff.rst``).
+Every SRAM is clocked ahead of the flops that drive its inputs. The SRAM
+Liberty asks for 50 ps of hold at every corner (it is a typical-only view),
+while its 218 ps clock-to-output leaves the read side room. The lead needed
+is 40 ps at FF, where tree delays shrink. Before the tree is built each SRAM
+clock pin gets a clock latency of -110 ps, and the builder builds that
+latency into the tree as an early branch and then removes the setting
+(``flow/cts.tcl``). The builder works at SS, and 110 ps there gave 48 ps or
+more at FF. The SRAMs behind the lane gates and the spectral engine's gate
+get their lead inside the gated subtree in the same way.
 
 ``make clock-report`` measures the finished tree on the final database and
-its extraction, one corner a session (``flow/clock_report.tcl``). It fails if
-any SRAM clock pin leads one of the flops that drive its inputs by less than
-40 ps at FF. On run 13 it gave these early arrivals at the flops' clock pins:
+its extraction, one corner a session (``flow/clock_report.tcl``), and
+``make clock-report-cts`` does the same on the clock stage with estimated
+wires. The report fails if any SRAM clock pin leads one of the flops that
+drive its inputs by less than 40 ps at FF. On run 17 it gave these early
+arrivals at the flops' clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -355,40 +350,48 @@ any SRAM clock pin leads one of the flops that drive its inputs by less than
    * - ``clk``
      - SS
      - 11,168
-     - 286.9, 325.0, 370.4
-     - 83.5
+     - 315.1, 320.8, 332.3
+     - 17.2
    * - ``clk``
      - FF
      - 11,168
-     - 166.1, 188.4, 205.8
-     - 39.7
+     - 186.0, 190.2, 199.8
+     - 13.8
    * - ``ring_clk``
      - SS
      - 906
-     - 207.8, 211.8, 217.9
-     - 10.1
+     - 263.9, 266.7, 274.9
+     - 11.0
    * - ``ring_clk``
      - FF
      - 906
-     - 124.8, 128.1, 133.8
+     - 148.3, 151.1, 157.3
      - 9.0
 
-The skew on ``clk`` is larger than the tree builder's 30 ps bound because the
-SRAM clock buffers, the clock gates and the buffers below them are placed by
-the script after the tree is built. The least SRAM lead over a driving flop
-was 40.3 ps at FF (bank 10) and 75.4 ps at SS (bank 9).
+The least SRAM lead over a driving flop was 48.5 ps at FF (bank 10) and
+88.3 ps at SS (the delay register file). At the clock stage the skew on
+``clk`` was 9.9 ps at SS. Routing adds the rest, and the latest flops are the
+ingress registers in the north-west corner, whose leaves are the farthest
+from the root (``runs/09_clock_and_scan.rst``).
 
 Scan
 ~~~~
 
 Every flop is swapped to its ``SDFH`` twin after the floorplan. ``SDFH`` has
-only ``QN``, so the chains invert. After the first global placement the flops
-are stitched by location into 16 chains: 15 on ``clk`` of about 744 flops
-each, and one on ``ring_clk`` with the 906 ring-domain flops. No chain ends on
-the first stage of a synchronizer. ``scan_en`` gets a buffer tree and drives
-every clock gate's test enable. The ``shift`` mode times both clocks at 10 ns
-with ``scan_en`` held at 1. ``tests/scan`` shifts a pattern through every chain
-of the routed netlist.
+only ``QN``, so the chains invert. There are 16 chains: 15 on ``clk``, and one
+on ``ring_clk`` with the 906 ring-domain flops. After the first global
+placement the flops are stitched by location, so that placement sees the
+chains. Once the clock tree is built they are stitched again, leaf cluster by
+leaf cluster (``flow/scan_stitch.tcl``): the leaf clusters of ``clk`` are cut
+into 15 bands of about equal count from south to north, and each chain runs
+east through the lower half of its band and back west through the upper
+half, a cluster's flops in the direction of travel. Chain neighbours then
+share a clock buffer, so the short ``QN`` to ``SI`` path needs no hold
+buffer. On run 17 the chains on ``clk`` hold 732 to 758 flops. No chain ends
+on the first stage of a synchronizer. ``scan_en`` gets a buffer tree and
+drives every clock gate's test enable. The ``shift`` mode times both clocks
+at 10 ns with ``scan_en`` held at 1. ``tests/scan`` shifts a pattern through
+every chain of the routed netlist.
 
 Floorplan
 ---------
@@ -399,7 +402,10 @@ the SRAMs, over the core. The frozen RTL synthesizes to 80,861 cells with
 12,166 um2 of cells at their scan size and 5,983 um2 of SRAMs, so the core is
 18,149 / 0.62 = 29,273 um2. Rounded to the placement grid that is a core of
 243.54 x 120.69 um (29,393 um2, 61.8% used) inside a die of 245.70 x 122.85 um
-(30,184 um2). This outline is fixed from the RTL freeze on.
+(30,184 um2). This outline is fixed from the RTL freeze on: the die is a
+setting of the floorplan (``floorplan(die)`` in ``flow/settings.tcl``), and
+the floorplan stops if a later netlist fills more of the core than the
+placement density of 68%.
 
 .. list-table::
    :header-rows: 1

@@ -399,7 +399,7 @@ with this bench drew the same 50 mutants and now catches this one in
    * - Sign-off mutant check
      - All mutants
      - Control mutants
-   * - run 13 (``runs/signoff.csv``)
+   * - run 13's sign-off (``runs/06_signoff.rst``)
      - 93.3%, 28 of 30
      - 95.0%, 19 of 20
    * - with the result timing check

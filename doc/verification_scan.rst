@@ -1,9 +1,10 @@
 Scan shift simulation
 =====================
 
-The block has 16 scan chains, stitched by placement after the first global
-placement. Chains 0 to 14 are on ``clk`` and hold 744 or 745 flops each, and
-chain 15 holds the 906 flops on ``ring_clk``. Every scan flop is an ``SDFH``,
+The block has 16 scan chains. They are stitched by location after the first
+global placement and again, leaf cluster by leaf cluster, once the clock tree
+is built. Chains 0 to 14 are on ``clk`` and hold 732 to 758 flops each (run
+17), and chain 15 holds the 906 flops on ``ring_clk``. Every scan flop is an ``SDFH``,
 whose only output is ``QN``, so each flop inverts the bit that it passes on. A
 bit therefore leaves a chain of even length as it went in, and inverted after
 an odd length. Sign-off times the shift mode but does not trace the chains, so
@@ -54,13 +55,13 @@ so that a chain fed from the wrong ``scan_in`` is named.
    * - ``result``
      - ``pass`` or ``FAIL``
 
-A run on the current layout ends like this::
+A run on run 17's layout ends like this::
 
    chain     clock    length      seen  polarity  expected  result
-      14       clk       745       745  inverted  inverted  pass
+      14       clk       735       735  inverted  inverted  pass
       15  ring_clk       906       906      true      true  pass
-   SCAN SHIFT PASS: 16 chains, 12072 flops, 1034 cycles
-   scan-shift: PASS on build/imphal_cfi/final.v with build/imphal_cfi/scan_chains.tsv, 2.0 s
+   SCAN SHIFT PASS: 16 chains, 12074 flops, 1034 cycles
+   scan-shift: PASS on build/imphal_cfi/final.v with build/imphal_cfi/scan_chains.tsv, 2.4 s
 
 Running
 -------

@@ -45,7 +45,13 @@ Records
 * ``06_signoff.rst``: whole sign-off on runs 12 and 13, and the SRAM clock
   lead behind clock gates
 * ``07_eco.rst``: the change order on run 13 and its sign-off
-* ``08_release.rst``: ``make signoff`` from a clean checkout
+* ``08_release.rst``: ``make signoff`` from a clean checkout of the runs 13
+  and 14 revision
+* ``09_clock_and_scan.rst``: the balanced clock tree, scan chains stitched
+  by leaf cluster, and the hold buffers they saved, runs 15 to 18
+* ``hold_buffers_run13.txt``, ``hold_buffers_run17.txt``: the hold buffers
+  by the path each one fixes, written by ``make hold-table``
+* ``10_release.rst``: release 1.0, ``make signoff`` from a clean clone
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the
-base revision (run 13) and the change-order revision (run 14).
+base revision (run 17) and the change-order revision (run 18).

@@ -17,3 +17,8 @@ run,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,slvt_pct,recor
 13,3,route,12.1,0.0,10.3,3,0,12867.4,87751,0.0,
 13,3,final,15.8,0.0,10.0,-,-,12867.4,87751,0.0,06_signoff.rst
 14,3,eco,15.8,0.0,10.0,-,0,12867.4,87751,0.0,07_eco.rst
+15,3,final,23.4,0.0,8.0,-,-,12912.9,87823,0.0,09_clock_and_scan.rst
+16,3,final,21.6,0.0,10.5,-,-,12734.0,85615,0.0,09_clock_and_scan.rst
+17,3,route,10.9,0.0,10.7,8,0,12734.0,85615,0.0,
+17,3,final,21.6,0.0,10.5,-,-,12734.0,85615,0.0,09_clock_and_scan.rst
+18,3,eco,21.6,0.0,10.5,-,0,12734.0,85615,0.0,09_clock_and_scan.rst

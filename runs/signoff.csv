@@ -1,34 +1,34 @@
 name,figure,value
 imphal_cfi,bench_gate_cycles,613
 imphal_cfi,bench_lanes,3
-imphal_cfi,cell_area_um2,12867.4
+imphal_cfi,cell_area_um2,12734
 imphal_cfi,core_area_um2,29392.8
 imphal_cfi,die_area_um2,30184.2
 imphal_cfi,excepted_endpoints,3436
 imphal_cfi,exceptions,20
 imphal_cfi,gate_interval_product,1836
-imphal_cfi,hold_slack_ns,0.009974
+imphal_cfi,hold_slack_ns,0.010429
 imphal_cfi,max_delays_ns,0.9
 imphal_cfi,period_ns,0.9
-imphal_cfi,power_mw,126.23
-imphal_cfi,setup_slack_ns,0.021543
+imphal_cfi,power_mw,126.969
+imphal_cfi,setup_slack_ns,0.02806
 imphal_cfi,synth_cells,80861
 imphal_cfi,timed_endpoints,50318
-imphal_cfi,wire_length_um,516497
+imphal_cfi,wire_length_um,523679
 imphal_cfi_eco,bench_gate_cycles,613
 imphal_cfi_eco,bench_lanes,3
-imphal_cfi_eco,cell_area_um2,12867.4
+imphal_cfi_eco,cell_area_um2,12734
 imphal_cfi_eco,core_area_um2,29392.8
 imphal_cfi_eco,die_area_um2,30184.2
 imphal_cfi_eco,eco_touched_pct,0
 imphal_cfi_eco,excepted_endpoints,3436
 imphal_cfi_eco,exceptions,20
 imphal_cfi_eco,gate_interval_product,1836
-imphal_cfi_eco,hold_slack_ns,0.009974
+imphal_cfi_eco,hold_slack_ns,0.010428
 imphal_cfi_eco,max_delays_ns,0.9
 imphal_cfi_eco,period_ns,0.9
-imphal_cfi_eco,power_mw,126.233
-imphal_cfi_eco,setup_slack_ns,0.021543
+imphal_cfi_eco,power_mw,126.971
+imphal_cfi_eco,setup_slack_ns,0.02806
 imphal_cfi_eco,synth_cells,80861
 imphal_cfi_eco,timed_endpoints,50318
-imphal_cfi_eco,wire_length_um,521590
+imphal_cfi_eco,wire_length_um,529575
