@@ -114,6 +114,10 @@ the run's log.
    * - change order: 833 tracks, 39.984 um, 0 of 85,615 cells touched
      - ``make eco-check``: touched 0 (0.000%), ``eco_touched_pct`` 0
      - yes
+   * - change order: group ends 21.1 um from the north-east corner
+     - ``reports/eco_pins.txt``: ``out_ready`` from 184.620 to 224.604 um,
+       21.096 um from the die's east edge at 245.70 um
+     - yes
    * - change order: egress setup +72.6 ps at SS
      - 0.072615 ns (``out_tag[6]``)
      - yes
