@@ -1,7 +1,16 @@
 # Imphal-CFI functional mode, times in ps and loads in fF
 
+# Core clock period in ps: 900 for the base revision, or a speed grade's from
+# CORE_PERIOD_PS (833 for the 1.2 GHz grade). The crossing and reset bounds
+# below are one core period as well.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 900
+}
+
 # Core clock
-create_clock -name clk -period 900 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -59,12 +68,12 @@ set_output_delay {*}$ring_edge -min 0 $ring_out
 
 # Resets
 # rst_n is asynchronous at the pin and enters a two-stage synchronizer on clk. The pin-to-first-stage path is bounded to one core period.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 900
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 # The synchronizer resolves either order of edge, so there is no hold requirement on rst_n.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n is asynchronous and enters a two-stage synchronizer on ring_clk. The bound is a core period as well, which keeps
 # the wire to the synchronizer short rather than letting it stretch over ring_clk's 10 ns.
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 900
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $core_period
 # The synchronizer resolves either order of edge, so there is no hold requirement on ring_rst_n.
 set_false_path -hold -from [get_ports ring_rst_n]
 
@@ -89,10 +98,10 @@ set_false_path -to [get_ports {scan_out[*]}]
 # configuration and status words that they qualify are held still while the synchronized request is high. Each crossing
 # path is bounded to one core period of data path so that held data settles long before the synchronized request can
 # sample it.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 900
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
 # No hold requirement between asynchronous clocks: the synchronizer or the held-data protocol covers either order.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Bounded as above, ring to core.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 900
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $core_period
 # No hold requirement between asynchronous clocks, ring to core.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

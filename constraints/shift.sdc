@@ -1,5 +1,14 @@
 # Imphal-CFI scan shift mode, times in ps and loads in fF
 
+# Core clock period in ps: 900 for the base revision, or a speed grade's from
+# CORE_PERIOD_PS (833 for the 1.2 GHz grade). The crossing and reset bounds
+# below are one core period as well.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 900
+}
+
 # Core clock during shift
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -71,21 +80,21 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 # rst_n stays asynchronous during shift and enters its two-stage synchronizer on clk. The bound is the functional one.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 900
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 # The synchronizer resolves either order of edge, so there is no hold requirement on rst_n.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n stays asynchronous during shift and enters its two-stage synchronizer on ring_clk. The bound is the functional one.
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 900
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $core_period
 # The synchronizer resolves either order of edge, so there is no hold requirement on ring_rst_n.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Clock crossings
 # The clocks stay asynchronous during shift, and no chain mixes them. Functional crossing paths keep the bound of the
 # functional mode, which is far inside the shift period.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 900
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
 # No hold requirement between asynchronous clocks, core to ring.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Bounded as above, ring to core.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 900
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $core_period
 # No hold requirement between asynchronous clocks, ring to core.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -45,5 +45,10 @@ if missing:
 if len(layout.top_cells()) != 1:
     fail("more than one top cell: " + " ".join(cell.name for cell in layout.top_cells()))
 
-layout.write(out)
+# The writer would stamp the time of writing into the library and structure
+# headers; with fixed dates two builds of one layout give the same checksum.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("wrote %s, %d cells, empty macros: %s" % (out, sum(1 for _ in layout.each_cell()), " ".join(sorted(empty))))

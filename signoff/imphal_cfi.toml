@@ -37,7 +37,7 @@ model = ["models/fakeregfile_32x46.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops become scan flops after the floorplan and the chains are stitched after the first global placement, while the RTL ties scan_out low and leaves scan_in unread"
+reason = "the flops become scan flops after the floorplan; the chains are stitched by location after the first global placement and stitched again by the clock tree's leaf clusters after the tree, while the RTL ties scan_out low and leaves scan_in unread"
 
 # Resets. The crossing search skips shift, which only shifts the chains, so these hold in func alone.
 [[crossing]]
