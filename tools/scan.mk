@@ -2,7 +2,7 @@
 #   make -f tools/scan.mk scan-shift             every chain of the routed netlist
 #   make -f tools/scan.mk scan-shift-selftest    the same, then a copy with one chain broken
 
-SCAN_BUILD    ?= build/imphal_cfi
+SCAN_BUILD    ?= $(BUILD)
 SCAN_NETLIST  ?= $(SCAN_BUILD)/final.v
 SCAN_CHAINS   ?= $(SCAN_BUILD)/scan_chains.tsv
 SCAN_OUT      ?= build/scan
