@@ -26,7 +26,7 @@ COMMON := flow/setup.tcl $(wildcard $(FLOW_HOOKS)) $(FUNC_SDC)
 
 # Synthesis
 $(BUILD)/synth.stamp: $(RTL_FILES) $(FUNC_SDC) FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(MACRO_LIBS),,$(SYNTH_VT) $(DONT_USE_SYNTH) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(MACRO_LIBS),,$(SYNTH_VT) $(DONT_USE_SYNTH) $(SYNTH_VERSION)$(GRADE_TAG))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@rm -rf $(BUILD)/synth_stages && mkdir -p $(BUILD)/synth_stages $(BUILD)/reports
@@ -41,7 +41,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 # arrays, $(4) the stage it starts from
 define layout_stage
 $(BUILD)/$(1).stamp: $(BUILD)/$(4) FORCE
-	$$(call stamp,$(BUILD)/$(4) $(COMMON) $(2),$(3),$(PNR_VERSION) $(THREADS))
+	$$(call stamp,$(BUILD)/$(4) $(COMMON) $(2),$(3),$(PNR_VERSION) $(THREADS)$(GRADE_TAG))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	$(PNR_RUN) $(firstword $(2)) 2>&1 | tee $(LOGS)/$(1).log
@@ -84,15 +84,18 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb $(FUNC_SDC) flow/views.tcl
 .PHONY: views
 views: $(VIEWS)/$(DESIGN).lef $(BUILD)/final.gds
 
-# The small text views are committed in views/base and views/eco. They are
-# generated: make commit-views and make eco-commit-views copy them from the
-# build, and sign-off's rebuilt check fails when a copy differs from the build.
+# The small text views are committed in views/base, views/eco and views/1200.
+# They are generated: make commit-views (GRADE=1200 for the grade) and make
+# eco-commit-views copy them from the build, and sign-off's rebuilt check fails
+# when a copy differs from the build.
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).sdc $(DESIGN)_ff.lib $(DESIGN)_tt.lib $(DESIGN)_ss.lib
+
+VIEWS_COMMITTED ?= views/base
 
 .PHONY: commit-views
 commit-views: $(VIEWS)/$(DESIGN).lef
-	@mkdir -p views/base
-	cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) views/base/
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) $(VIEWS_COMMITTED)/
 
 # Clock insertion delay, skew and SRAM clock leads on the final layout, a
 # session a corner
@@ -186,3 +189,15 @@ hold-table-selftest:
 	  grep '^FAIL hold_table: no hold buffers' $(BUILD)/reports/hold_buffers_selftest.txt && \
 	    echo "PASS hold-table-selftest"; \
 	fi
+
+# Setup endpoints by unit and slack band, and the path classes behind them, on
+# a routed database timed at SLACK_PERIOD ps (run 17 at 833 ps for the speed
+# grade's plan)
+SLACK_DB      ?= $(BUILD)/final.odb
+SLACK_PERIOD  ?= 900
+SLACK_THREADS ?= 4
+
+.PHONY: slack-bands
+slack-bands: THREADS = $(SLACK_THREADS)
+slack-bands:
+	CORE_PERIOD_PS=$(SLACK_PERIOD) SLACK_DB=$(SLACK_DB) $(PNR_RUN) flow/slack_bands.tcl

@@ -2,6 +2,16 @@
 
 DESIGN      := imphal_cfi
 BUILD       := build/$(DESIGN)
+
+# Speed grade: GRADE=1200 builds the 1.2 GHz grade of the base revision from
+# the same RTL and scripts in a folder of its own, with what differs set in
+# flow/grade_1200.mk
+GRADE       ?=
+GRADE_TAG   :=
+ifneq ($(GRADE),)
+BUILD       := build/$(DESIGN)_$(GRADE)
+include flow/grade_$(GRADE).mk
+endif
 PLATFORM    ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR     := $(PLATFORM)/lib/NLDM
 LEF_DIR     := $(PLATFORM)/lef

@@ -65,16 +65,32 @@ ci:
 # Every level to GDS, then the whole sign-off run and the project's own checks
 SIGNOFF_STEPS ?= signoff-whole xreset scan-shift signoff-floorplan signoff-slvt \
                  clock-report clock-report-selftest hold-table hold-table-selftest \
-                 eco-check eco-check-selftest eco-equivalence eco-signoff
+                 eco-check eco-check-selftest eco-equivalence eco-signoff \
+                 grade-build grade-signoff-whole grade-scan-shift grade-signoff-floorplan \
+                 grade-signoff-slvt grade-clock-report grade-hold-table grade-signoff-equivalence \
+                 grade-eco-budgets
 .PHONY: signoff signoff-whole signoff-floorplan signoff-slvt
 signoff: final views eco
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 signoff-whole:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan LAST_DEF=$(BUILD)/final.def
 
 signoff-slvt:
 	$(MAKE) --no-print-directory check-slvt LAST_STAGE=final
+
+# The 1.2 GHz speed grade: each grade-TARGET is make TARGET with GRADE=1200,
+# in the grade's own build folder. grade-build makes its layout, GDS and views.
+.PHONY: grade-build
+grade-build:
+	$(MAKE) --no-print-directory GRADE=1200 final views
+
+grade-%:
+	$(MAKE) --no-print-directory GRADE=1200 $*
+
+# The routed netlist of the last stage against the RTL, on the grade's final layout
+signoff-equivalence:
+	$(MAKE) --no-print-directory equivalence LAST_STAGE=final

@@ -13,7 +13,7 @@ ECO_INGRESS_PS  := 450
 ECO_EGRESS_PS   := 495
 ECO_TOUCHED_PCT := 2
 
-.PHONY: eco eco-equivalence eco-check eco-check-selftest eco-signoff eco-timing eco-views eco-commit-views clean-eco
+.PHONY: eco-budgets eco eco-equivalence eco-check eco-check-selftest eco-signoff eco-timing eco-views eco-commit-views clean-eco
 
 # A copy of the routed base, which the base flow may rewrite while the ECO runs
 $(ECO)/base.odb: $(ECO_BASE)/final.odb
@@ -80,3 +80,9 @@ eco-signoff: $(ECO)/eco.gds $(ECO_VIEWS)/$(DESIGN).lef
 
 clean-eco:
 	rm -rf $(ECO)
+
+# The change order's budgets timed on a routed database whose ports have not
+# moved, at its own core period: information for a change order on the
+# 1.2 GHz grade (make grade-eco-budgets). It fails only when it cannot time.
+eco-budgets: $(BUILD)/final.odb
+	FUNC_SDC=$(ECO_SDC) $(PNR_RUN) eco/budgets.tcl

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Share of SLVT standard cells in a netlist or DEF, against the 25% target."""
+"""Share of SLVT standard cells in a netlist or DEF, against the 25% target,
+with the count of each unit (the first level of a flat instance name)."""
 
 import argparse
 import gzip
@@ -20,9 +21,9 @@ DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 def masters_from_verilog(text):
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    for master, _name in VERILOG_INSTANCE.findall(text):
+    for master, name in VERILOG_INSTANCE.findall(text):
         if master not in ("module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"):
-            yield master
+            yield master, name
 
 
 def masters_from_def(text):
@@ -32,7 +33,14 @@ def masters_from_def(text):
     for line in section.group(1).splitlines():
         found = DEF_COMPONENT.match(line)
         if found:
-            yield found.group(2)
+            yield found.group(2), found.group(1)
+
+
+def unit_of(name):
+    """First level of a flat name; cells that layout added at the top are 'top'."""
+    name = name.lstrip("\\").replace("\\", "")
+    found = re.match(r"^([^./]+)[./]", name)
+    return found.group(1) if found else "top"
 
 
 def main():
@@ -58,11 +66,17 @@ def main():
 
     flavours = Counter()
     unknown = Counter()
-    for master in masters:
+    unit_cells = Counter()
+    unit_slvt = Counter()
+    for master, name in masters:
         found = STD_CELL.match(master)
         if found:
             if not PHYSICAL.match(found.group(1)):
                 flavours[found.group(2)] += 1
+                unit = unit_of(name)
+                unit_cells[unit] += 1
+                if found.group(2) == "SL":
+                    unit_slvt[unit] += 1
         else:
             unknown[master] += 1
 
@@ -74,6 +88,10 @@ def main():
     share = 100.0 * flavours["SL"] / total
     others = ", ".join(f"{name} x{count}" for name, count in sorted(unknown.items()))
     print(f"cells {total}: RVT {flavours['R']}, LVT {flavours['L']}, SLVT {flavours['SL']}")
+    print(f"{'unit':<16} {'cells':>8} {'SLVT':>7} {'share':>7} {'of all':>7}")
+    for unit in sorted(unit_cells):
+        print(f"{unit:<16} {unit_cells[unit]:>8} {unit_slvt[unit]:>7} "
+              f"{100.0 * unit_slvt[unit] / unit_cells[unit]:>6.1f}% {100.0 * unit_slvt[unit] / total:>6.2f}%")
     if others:
         print(f"not counted (macros and other cells): {others}")
     verdict = "PASS" if share <= args.limit else "FAIL"
