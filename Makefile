@@ -113,13 +113,19 @@ clock-report: $(CLOCK_REPORTS)
 clock-report-cts: $(BUILD)/reports/clock_cts_ss.txt $(BUILD)/reports/clock_cts_ff.txt
 	@cat $^
 
-# The same check must fail when the aim is out of reach
+# The same check must fail when the aim or the skew limit is out of reach
 clock-report-selftest: $(BUILD)/final.odb flow/clock_report.tcl
 	@if CLOCK_CORNER=ff CLOCK_LEAD_AIM_PS=200 CLOCK_REPORT=$(BUILD)/reports/clock_selftest.txt \
 	    $(PNR_RUN) flow/clock_report.tcl > $(LOGS)/clock_selftest.log 2>&1; then \
 	  echo "FAIL clock-report-selftest: a 200 ps aim passed"; exit 1; \
 	else \
-	  grep '^FAIL clock_report' $(LOGS)/clock_selftest.log && echo "PASS clock-report-selftest"; \
+	  grep '^FAIL clock_report: .* SRAM clock pins' $(LOGS)/clock_selftest.log; \
+	fi
+	@if CLOCK_CORNER=ss CLOCK_SKEW_LIMIT_PS=5 CLOCK_REPORT=$(BUILD)/reports/clock_selftest_skew.txt \
+	    $(PNR_RUN) flow/clock_report.tcl > $(LOGS)/clock_selftest_skew.log 2>&1; then \
+	  echo "FAIL clock-report-selftest: a 5 ps skew limit passed"; exit 1; \
+	else \
+	  grep '^FAIL clock_report: skew' $(LOGS)/clock_selftest_skew.log && echo "PASS clock-report-selftest"; \
 	fi
 
 # Pictures of a stage from its DEF

@@ -4,6 +4,7 @@
 source flow/setup.tcl
 set corner $::env(CLOCK_CORNER)
 set aim_ps [expr {[info exists ::env(CLOCK_LEAD_AIM_PS)] ? $::env(CLOCK_LEAD_AIM_PS) : $cts(sram_advance_ff)}]
+set skew_limit_ps [expr {[info exists ::env(CLOCK_SKEW_LIMIT_PS)] ? $::env(CLOCK_SKEW_LIMIT_PS) : $cts(max_skew)}]
 
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "final"}]
 
@@ -35,6 +36,7 @@ puts $out ""
 
 # Flops of each clock
 puts $out [format "%-10s %7s %10s %10s %10s %10s" clock flops min_ps mean_ps max_ps skew_ps]
+set skewed {}
 foreach clock {clk ring_clk} {
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -57,7 +59,11 @@ foreach clock {clk ring_clk} {
   set high [lindex $arrivals end]
   puts $out [format "%-10s %7d %10.1f %10.1f %10.1f %10.1f" $clock [llength $arrivals] \
     $low [expr {$sum / [llength $arrivals]}] $high [expr {$high - $low}]]
+  if {$high - $low > $skew_limit_ps} {
+    lappend skewed $clock
+  }
 }
+puts $out [format "skew limit %.1f ps on every clock" $skew_limit_ps]
 puts $out ""
 
 # Each SRAM clock pin against the flops that drive the SRAM's inputs
@@ -101,8 +107,16 @@ foreach inst [get_cells -hierarchical *] {
 }
 close $out
 
+set failed 0
+if {[llength $skewed] > 0} {
+  puts "FAIL clock_report: skew over $skew_limit_ps ps at $corner on [join $skewed {, }]"
+  set failed 1
+}
 if {$short > 0} {
   puts "FAIL clock_report: $short SRAM clock pins lead one of their driving flops by less than $aim_ps ps at FF"
+  set failed 1
+}
+if {$failed} {
   exit 1
 }
 puts "PASS clock_report: $report"
