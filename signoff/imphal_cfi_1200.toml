@@ -95,6 +95,9 @@ built = "$build/views/imphal_cfi_*.lib"
 # net that lie wholly under it, here sampled at the pad's centre and 6 um
 # either side.
 [power]
+# The bench's workload run takes its clock period from the first clock of
+# design.json (900 ps) unless it is given the grade's
+workload = "test=workload +period_ns=0.833"
 sources.VDD = [
   ["M9", 15.93, 14.475], ["M9", 15.93, 20.475], ["M9", 15.93, 26.475], ["M9", 21.33, 14.475], ["M9", 21.33, 20.475], ["M9", 21.33, 26.475], ["M9", 26.73, 14.475], ["M9", 26.73, 20.475], ["M9", 26.73, 26.475],
   ["M9", 96.93, 14.475], ["M9", 96.93, 20.475], ["M9", 96.93, 26.475], ["M9", 102.33, 14.475], ["M9", 102.33, 20.475], ["M9", 102.33, 26.475], ["M9", 107.73, 14.475], ["M9", 107.73, 20.475], ["M9", 107.73, 26.475],
