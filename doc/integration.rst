@@ -56,8 +56,8 @@ would otherwise be counted into every arc of the model.
 The small text views (LEF, Liberty and SDC) are committed under ``views/`` so
 that the chip team can take them from the repository. They are generated
 files and are never edited by hand. ``make commit-views`` and ``make
-eco-commit-views`` copy them from the build. The ``rebuilt`` check of both
-sign-off configurations fails when a committed copy differs from the one just
+eco-commit-views`` copy them from the build. The ``rebuilt`` check of every
+sign-off configuration fails when a committed copy differs from the one just
 built, so after a new layout both copy targets must run before its sign-off
 run. The GDS, the netlist and the SPEF are too large to commit and are taken
 from the build.
@@ -246,11 +246,12 @@ the block's own, since the two add.
 Clocks
 ------
 
-``clk`` runs the datapath at 900 ps and ``ring_clk`` the ring at 10 ns. The
-two are asynchronous to each other. Both enter on the west edge and each
-drives its own tree inside the block. The clock report (``make
-clock-report``) gives the early arrival at every flop's clock pin on extracted
-wires, and sign-off gives the mean arrival that the port budgets count from.
+``clk`` runs the datapath at 900 ps, or 833 ps in the 1.2 GHz grade, and
+``ring_clk`` the ring at 10 ns. The two are asynchronous to each other. Both
+enter on the west edge and each drives its own tree inside the block. The
+clock report (``make clock-report``) gives the early arrival at every flop's
+clock pin on extracted wires, and sign-off gives the mean arrival that the
+port budgets count from.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +313,8 @@ after the edge at the ``clk`` pin.
 
 The top therefore balances its own registers on the ingress and egress paths
 against that mean arrival. It can take the block's ``clk`` pin as a sink whose
-insertion delay is the mean arrival of the table above, at each corner. The
+insertion delay is the mean arrival of the table above, at each corner. For
+the 1.2 GHz grade it takes that figure from the grade's sign-off run. The
 Liberty models give the spread of arrivals inside the block as the minimum and
 maximum clock tree paths of ``clk`` (226.1 and 353.0 ps at SS and the fastest
 input transition, run 17). The shortest paths are those to the SRAM clock
@@ -479,3 +481,455 @@ both sign-off configurations. No chip-level flow has read them, and no flat
 timing of a top with them has been run. The DRC deck ran on 65 of the die's
 325 windows in each sign-off run, and further draws on run 17 are in
 ``runs/10_release.rst``.
+
+1.2 GHz speed grade
+-------------------
+
+The 1.2 GHz grade is the base revision with ``clk`` at 833 ps in place of
+900 ps. It has the same RTL, outline, pins, power grid and port budgets as
+the base, but it is synthesized, placed and routed again at 833 ps, so the
+netlist, the clock tree and the timing models differ. Its routed database is
+run 19, and that of the base is run 17. ``make grade-build`` builds it in
+``build/imphal_cfi_1200``, which holds its GDS (``final.gds``), netlist and
+SPEF (``views/imphal_cfi.v`` and ``views/imphal_cfi.spef``). ``make
+grade-commit-views`` copies its LEF, SDC and Liberty files to ``views/1200``,
+and the ``rebuilt`` check of ``signoff/imphal_cfi_1200.toml`` holds them to
+the build. Every figure in this section compares ``views/1200`` (run 19) with
+``views/base`` (run 17), unless it names another file of the two builds.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The two LEF abstracts are identical byte for byte, so the outline, pins,
+layers, keep-outs and supply pins described above hold for the grade
+unchanged. A diff prints nothing:
+
+.. code-block:: text
+
+   $ diff views/base/imphal_cfi.lef views/1200/imphal_cfi.lef
+   $ echo $?
+   0
+
+Constraints
+~~~~~~~~~~~
+
+Apart from the reference registers, the grade's SDC differs from the base's
+in four lines. The clock period is one of them, and the other three are the
+``set_max_delay`` bounds on the clock-domain crossings and on the two reset
+pins, which are one core period each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Run 17
+     - Run 19
+   * - Period of ``clk``
+     - 900 ps
+     - 833 ps
+   * - ``set_max_delay -ignore_clock_latency`` from ``clk`` to ``ring_clk``,
+       from ``ring_clk`` to ``clk``, and from ``rst_n`` and ``ring_rst_n``
+     - 900 ps
+     - 833 ps
+   * - Reference register of the port delays on ``clk`` (586 lines)
+     - ``u_corner_turn.bank_address[11][7]$_DFF_P_``
+     - ``gen_lane[0].u_lane.u_multiplier.partial_low[13]$_DFF_P_``
+   * - Reference register of the port delays on ``ring_clk`` (38 lines)
+     - ``u_ring.coef[5].value[16]$_DFF_P_``
+     - ``u_ring.coef[5].value[0]$_DFF_P_``
+   * - Ingress and egress delays, ring port delays
+     - 360 ps, 4.5 ns, minimum 0
+     - the same
+   * - Clock uncertainty
+     - 27 ps setup, 8 ps hold
+     - the same
+
+The reference register is the one whose clock arrival lies nearest the mean,
+so it changes with every new tree. The dwell-buffer neighbour keeps its
+360 ps in the grade, and the 67 ps that the shorter period takes come out of
+the block's own share of each ingress and egress cycle, which drops from
+540 ps to 473 ps.
+
+Timing models
+~~~~~~~~~~~~~
+
+Both sets of Liberty files have the same 333 pins and 634 arcs, and only the
+values differ. We read every arc at 20 ps transition on the clock pin and on
+the data pin, with 4 fF on each output beyond its own pin capacitance, which
+is the load of the block's constraints. Each figure is the larger of rise and
+fall, or the smaller for the early clock-to-output arc (the group with an
+``sdf_cond``). In a group of pins the first figure is the worst, which is the
+largest over the pins or the smallest for an early arc, and the second is
+the median. Every arc counts from the edge at the ``clk`` or ``ring_clk``
+pin and so includes the block's clock tree, which is why most setup figures
+are negative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins and arc, ps unless marked
+     - SS, run 17
+     - SS, run 19
+     - TT, run 17
+     - TT, run 19
+     - FF, run 17
+     - FF, run 19
+   * - ``in_data``, ``in_tag``, ``in_last``, ``in_valid`` (138 pins), setup
+     - -45.5 / -100.5
+     - -57.6 / -128.0
+     - -52.1 / -98.0
+     - -61.0 / -115.8
+     - -49.2 / -88.9
+     - -61.8 / -103.2
+   * - the same, hold
+     - 238.7 / 201.2
+     - 268.3 / 229.7
+     - 184.9 / 162.9
+     - 209.6 / 182.2
+     - 155.2 / 142.7
+     - 171.9 / 155.6
+   * - the same, capacitance, fF
+     - 0.86 / 0.63
+     - 0.90 / 0.64
+     - 0.89 / 0.66
+     - 0.93 / 0.67
+     - 0.93 / 0.70
+     - 0.97 / 0.71
+   * - ``in_ready``, clock to output, late
+     - 572.1
+     - 616.8
+     - 405.8
+     - 442.5
+     - 311.1
+     - 341.3
+   * - ``in_ready``, clock to output, early
+     - 538.7
+     - 600.0
+     - 388.3
+     - 430.3
+     - 301.2
+     - 332.5
+   * - ``out_data``, ``out_tag``, ``out_last``, ``out_valid`` (138 pins),
+       clock to output, late
+     - 571.9 / 519.2
+     - 617.6 / 529.4
+     - 404.6 / 371.5
+     - 435.3 / 380.3
+     - 309.9 / 287.7
+     - 331.2 / 295.1
+   * - the same, clock to output, early
+     - 477.5 / 491.8
+     - 475.8 / 502.7
+     - 346.7 / 355.9
+     - 349.5 / 365.0
+     - 270.9 / 277.6
+     - 276.0 / 285.0
+   * - ``out_ready``, setup
+     - -98.2
+     - -116.0
+     - -91.3
+     - -106.0
+     - -83.8
+     - -94.6
+   * - ``out_ready``, hold
+     - 216.9
+     - 235.6
+     - 176.0
+     - 191.0
+     - 147.8
+     - 160.9
+   * - ``out_ready``, capacitance, fF
+     - 0.62
+     - 0.62
+     - 0.65
+     - 0.65
+     - 0.69
+     - 0.69
+   * - ``ring_in_data``, ``ring_in_frame`` (9 pins), setup
+     - 435.3 / 282.0
+     - 460.9 / 306.9
+     - 273.3 / 173.3
+     - 290.9 / 189.6
+     - 191.2 / 120.0
+     - 197.7 / 126.3
+   * - the same, hold
+     - 196.9 / 166.0
+     - 230.3 / 205.5
+     - 144.3 / 121.5
+     - 171.7 / 153.6
+     - 114.0 / 97.4
+     - 136.6 / 122.3
+   * - the same, capacitance, fF
+     - 20.07 / 15.41
+     - 19.34 / 14.58
+     - 20.09 / 15.45
+     - 19.38 / 14.61
+     - 20.14 / 15.52
+     - 19.45 / 14.65
+   * - ``ring_out_data``, ``ring_out_frame`` (9 pins), clock to output,
+       late
+     - 675.9 / 546.3
+     - 674.8 / 590.5
+     - 466.0 / 382.2
+     - 475.3 / 422.0
+     - 347.3 / 288.8
+     - 362.8 / 327.1
+   * - the same, clock to output, early
+     - 519.3 / 527.3
+     - 529.4 / 570.3
+     - 365.3 / 371.4
+     - 383.7 / 410.8
+     - 277.0 / 280.9
+     - 297.1 / 317.5
+   * - ``ring_rst_n``, setup
+     - -165.1
+     - -205.2
+     - -128.9
+     - -159.6
+     - -106.8
+     - -132.0
+   * - ``scan_out`` (16 pins), clock to output, late
+     - 605.8 / 532.0
+     - 645.8 / 562.2
+     - 441.0 / 380.1
+     - 462.0 / 403.1
+     - 348.0 / 293.5
+     - 357.1 / 311.2
+   * - the same, clock to output, early
+     - 441.9 / 513.7
+     - 477.1 / 539.3
+     - 320.5 / 368.9
+     - 348.9 / 389.1
+     - 245.0 / 285.3
+     - 274.3 / 302.0
+   * - ``scan_in`` (16 pins), capacitance, fF
+     - 0.61 / 0.60
+     - 0.62 / 0.60
+     - 0.64 / 0.63
+     - 0.65 / 0.63
+     - 0.68 / 0.67
+     - 0.69 / 0.68
+   * - ``scan_en``, capacitance, fF
+     - 0.72
+     - 0.71
+     - 0.76
+     - 0.75
+     - 0.83
+     - 0.82
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin and arc, ps unless marked
+     - SS, run 17
+     - SS, run 19
+     - TT, run 17
+     - TT, run 19
+     - FF, run 17
+     - FF, run 19
+   * - ``clk``, minimum period
+     - 878.4
+     - 819.0
+     - 679.2
+     - 638.3
+     - 594.7
+     - 562.5
+   * - ``clk``, minimum pulse width
+     - 133.2
+     - 141.5
+     - 87.6
+     - 92.2
+     - 63.9
+     - 65.6
+   * - ``clk``, shortest clock tree path
+     - 231.9
+     - 245.0
+     - 175.3
+     - 184.1
+     - 142.0
+     - 148.3
+   * - ``clk``, longest clock tree path
+     - 385.6
+     - 410.1
+     - 284.0
+     - 299.4
+     - 226.4
+     - 238.4
+   * - ``clk``, capacitance, fF
+     - 1.27
+     - 1.26
+     - 1.36
+     - 1.35
+     - 1.50
+     - 1.49
+   * - ``rst_n``, setup to ``clk``
+     - -248.2
+     - -258.0
+     - -192.5
+     - -200.2
+     - -156.0
+     - -164.2
+   * - ``ring_clk``, minimum period
+     - 1369.0
+     - 1282.3
+     - 918.0
+     - 859.5
+     - 667.8
+     - 623.1
+   * - ``ring_clk``, minimum pulse width
+     - 120.2
+     - 138.0
+     - 78.1
+     - 85.6
+     - 57.2
+     - 59.5
+   * - ``ring_clk``, shortest clock tree path
+     - 250.1
+     - 299.9
+     - 185.9
+     - 223.8
+     - 148.1
+     - 179.5
+   * - ``ring_clk``, longest clock tree path
+     - 302.7
+     - 350.4
+     - 215.4
+     - 252.5
+     - 167.3
+     - 199.0
+   * - ``ring_clk``, capacitance, fF
+     - 12.68
+     - 4.75
+     - 12.77
+     - 4.84
+     - 12.91
+     - 4.98
+
+The grade's trees are longer, so most arcs move by about the change in
+insertion delay. At SS the worst ingress hold figure rises by 29.6 ps to
+268.3 ps, and the worst egress clock-to-output rises by 45.7 ps to 617.6 ps.
+The model's minimum period of ``clk`` at SS is 819.0 ps, which leaves 14.0 ps
+under the grade's 833 ps, against 21.6 ps under 900 ps in the base. The
+``ring_clk`` pin loads its driver with 4.75 fF in place of 12.68 fF at SS.
+
+Clock tree
+~~~~~~~~~~
+
+The clock figures under Clocks above are run 17's. ``make clock-report`` on
+the two builds (``reports/clock_ss.txt`` and ``reports/clock_ff.txt``) gives
+the early arrivals at the flops on extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Run 17, ps (min, mean, max)
+     - Run 17 skew, ps
+     - Run 19, ps (min, mean, max)
+     - Run 19 skew, ps
+   * - ``clk``
+     - SS
+     - 315.1, 320.8, 332.3
+     - 17.2
+     - 326.6, 336.8, 352.5
+     - 25.9
+   * - ``clk``
+     - FF
+     - 186.0, 190.2, 199.8
+     - 13.8
+     - 193.4, 200.3, 209.9
+     - 16.5
+   * - ``ring_clk``
+     - SS
+     - 263.9, 266.7, 274.9
+     - 11.0
+     - 294.8, 296.8, 300.3
+     - 5.5
+   * - ``ring_clk``
+     - FF
+     - 148.3, 151.1, 157.3
+     - 9.0
+     - 172.6, 174.7, 180.4
+     - 7.8
+
+The mean arrival on ``clk`` is 16.0 ps later at SS and 10.1 ps later at FF
+than in the base. The top must balance its registers on the ingress and
+egress paths against the grade's arrival, not the base's. The mean arrival
+that the port budgets count from comes from the grade's sign-off run
+(``signoff/imphal_cfi_1200.toml``).
+
+Scan
+~~~~
+
+The scan chains of the grade are stitched after its clock tree is built, as
+in the base, so they follow the new leaf clusters. They are still 16 chains
+of 12,074 flops, with chain 15 on ``ring_clk``, but their lengths differ from
+run 17's and with them the polarity of several chains. Run 19's chains
+(``build/imphal_cfi_1200/reports/scan_chains.txt``) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 2, 3, 5, 6, 7, 8, 14
+     - ``clk``
+     - 742, 752, 736, 756, 748, 750, 742, 756, 744
+     - true
+   * - 4, 9, 10, 11, 12, 13
+     - ``clk``
+     - 729, 737, 739, 745, 743, 749
+     - inverted
+   * - 15
+     - ``ring_clk``
+     - 906
+     - true
+
+Pattern generation for the grade needs the flop order in
+``build/imphal_cfi_1200/scan_chains.tsv``, not that of the base. ``make
+grade-scan-shift`` shifted a stream through every chain of run 19's routed
+netlist and found these lengths and polarities.
+
+Cells
+~~~~~
+
+``scripts/slvt_share.py`` on ``checks/final.v`` of each build counts the
+standard cells without macros and physical cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Run 17
+     - Run 19
+   * - All
+     - 85,615
+     - 93,082
+   * - RVT
+     - 45,761 (53.5%)
+     - 40,662 (43.7%)
+   * - LVT
+     - 39,854 (46.5%)
+     - 52,420 (56.3%)
+   * - SLVT
+     - 0 (0.0%)
+     - 0 (0.0%)
+
+Neither build uses SLVT cells, so both are well inside the limit of 25%.
+
+Power
+~~~~~
+
+The power figures under Power above are those of runs 17 and 18. The
+grade's power figures come from its sign-off run and are given in
+``runs/11_speed_grade.rst``.
+
+Not checked in the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No chip-level flow has read the grade's views, and no flat timing of a top
+with them has been run. Its models are written with the same typical-only
+SRAM views as the base's, so any arc through an SRAM is an estimate.

@@ -53,7 +53,7 @@ check-selftest: $(LAST_NETLIST)
 
 # CI: each step runs even when an earlier one failed
 CI_STEPS ?= signoff-rtl ci-flow signoff-early check-floorplan check-slvt equivalence check-selftest \
-            xreset ci-scan-shift
+            xreset ci-scan-shift grade-ci-flow
 
 # Scan shift through every chain of the last netlist that CI routes
 .PHONY: ci-scan-shift
