@@ -2,7 +2,7 @@
 #   make -f tools/scan.mk scan-shift             every chain of the routed netlist
 #   make -f tools/scan.mk scan-shift-selftest    the same, then a copy with one chain broken
 
-SCAN_BUILD    ?= $(BUILD)
+SCAN_BUILD    ?= $(if $(BUILD),$(BUILD),build/imphal_cfi)
 SCAN_NETLIST  ?= $(SCAN_BUILD)/final.v
 SCAN_CHAINS   ?= $(SCAN_BUILD)/scan_chains.tsv
 SCAN_OUT      ?= build/scan
@@ -62,7 +62,7 @@ scan-shift-selftest: scan-shift
 	@mkdir -p $(dir $(SCAN_BROKEN))
 	python3 tests/scan/break_chain.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --chain 3 --positions 100 400 --out $(SCAN_BROKEN)
-	@if $(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_NETLIST=$(SCAN_BROKEN) \
+	@if $(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_NETLIST=$(SCAN_BROKEN) SCAN_CHAINS=$(SCAN_CHAINS) \
 	     SCAN_LOG=$(dir $(SCAN_BROKEN))scan_shift.log > $(SCAN_OUT)/selftest.log 2>&1; then \
 	  cat $(SCAN_OUT)/selftest.log; echo "scan-shift-selftest: FAIL, the broken chain passed"; exit 1; \
 	fi; \
