@@ -15,6 +15,22 @@ imphal_cfi,setup_slack_ns,0.02806
 imphal_cfi,synth_cells,80861
 imphal_cfi,timed_endpoints,50318
 imphal_cfi,wire_length_um,523679
+imphal_cfi_1200,bench_gate_cycles,613
+imphal_cfi_1200,bench_lanes,3
+imphal_cfi_1200,cell_area_um2,13625.5
+imphal_cfi_1200,core_area_um2,29392.8
+imphal_cfi_1200,die_area_um2,30184.2
+imphal_cfi_1200,excepted_endpoints,3436
+imphal_cfi_1200,exceptions,20
+imphal_cfi_1200,gate_interval_product,1836
+imphal_cfi_1200,hold_slack_ns,0.011007
+imphal_cfi_1200,max_delays_ns,0.833
+imphal_cfi_1200,period_ns,0.833
+imphal_cfi_1200,power_mw,139.255
+imphal_cfi_1200,setup_slack_ns,0.020344
+imphal_cfi_1200,synth_cells,86308
+imphal_cfi_1200,timed_endpoints,50318
+imphal_cfi_1200,wire_length_um,543562
 imphal_cfi_eco,bench_gate_cycles,613
 imphal_cfi_eco,bench_lanes,3
 imphal_cfi_eco,cell_area_um2,12734
