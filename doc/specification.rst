@@ -575,6 +575,190 @@ from the flop to the pin). Every port has a flop next to its pin, and
 keeps that margin. The ring ports have 4.5 ns of a 10 ns period.
 ``doc/constraints.rst`` gives the constraints.
 
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade is the base revision built again with ``clk`` at 833 ps,
+for the same slot of the chip. The RTL (``b9a5571``), the outline, the pins,
+the power grid and the port budgets stay as they are. The port budgets are
+the neighbours' delays, so they stay absolute (360 ps at ingress and egress,
+4.5 ns on the ring) and leave the port paths 67 ps less than at 900 ps.
+``ring_clk`` and scan shift stay at 100 MHz. ``make GRADE=1200`` builds the
+grade in ``build/imphal_cfi_1200`` from the same scripts, and
+``flow/grade_1200.mk`` holds all that differs, which is the period that the
+constraints read (``CORE_PERIOD_PS``). ``signoff/imphal_cfi_1200.toml``
+judges it against the grade's limits.
+
+Budget of a register path
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between two flops at SS gets the period less the setup uncertainty,
+the capture flop's setup time and the launch flop's clock-to-output. What is
+left is stretched by the 5% late derate, and the branches of the tree below
+the last buffer that launch and capture share cost 5% each way. The figures
+below are those of the worst path of run 17 timed at 833 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 900 ps
+     - 833 ps
+   * - Setup uncertainty
+     - 27
+     - 27
+   * - Setup time (``SDFHx1``)
+     - 25
+     - 25
+   * - Clock-to-output (``SDFHx4``, QN)
+     - 64
+     - 64
+   * - Left for logic and wires, derated
+     - 784
+     - 717
+   * - The same without the 5% derate
+     - 747
+     - 683
+   * - Unshared clock branches (about 85 ps each side)
+     - 9
+     - 9
+
+The tree's insertion delay (321 ps mean at SS on run 17) costs setup only on
+the unshared branches, because the timer takes the shared part back as clock
+reconvergence pessimism (35.8 ps on the path above). A shallower tree would
+give back a few picoseconds of the 9, so it is not the first lever.
+
+Run 17 at 833 ps
+~~~~~~~~~~~~~~~~
+
+``make slack-bands SLACK_PERIOD=833`` times run 17's routed database at SS on
+its own extraction and sorts the setup endpoints by unit and slack band
+(``flow/slack_bands.tcl``). Its worst slack is -45.4 ps, and 1,176 of 25,191
+endpoints are below 0 ps. Sign-off's slack check, run on the same database
+against the grade's limits, gives -38.9 ps with 911 endpoints below 0 at SS,
+and every other corner and mode passes.
+
+.. list-table:: Endpoints below 0 ps by unit, run 17 at 833 ps
+   :header-rows: 1
+
+   * - Unit
+     - Worst, ps
+     - 0 to -25
+     - -25 to -50
+     - -50 to -75
+     - Below -75
+   * - ``u_whiten``
+     - -45.4
+     - 335
+     - 211
+     - 0
+     - 0
+   * - ``gen_lane[0..2]``
+     - -45.3
+     - 73
+     - 67
+     - 0
+     - 0
+   * - ``u_spectral``
+     - -43.6
+     - 129
+     - 122
+     - 0
+     - 0
+   * - ``u_integrator``
+     - -21.6
+     - 239
+     - 0
+     - 0
+     - 0
+
+Every other unit has at least 34 ps to spare. The failing endpoints fall into
+a few path classes, each one path of the RTL with its bits folded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst, ps
+     - Structure
+   * - Whitener product (``data_input``, ``cfg_coef`` to ``product_i``,
+       ``product_q``, then ``wh_data``)
+     - 546
+     - -45.4
+     - a select net of fan-out 45, AO222 partial products, a carry-save tree
+       of ``FAx1`` and the final adder
+   * - Lane sweep adder (``extra``, ``grow`` to ``add_kky``)
+     - 29
+     - -45.3
+     - shift select, AO222, two ``FAx1`` levels, carry chain
+   * - FFT into the power unit (``u_stage6`` to ``cross_sum``, ``low_sum``,
+       ``high_sum``)
+     - 37
+     - -43.6
+     - squares and sums of the last butterfly's outputs
+   * - FFT twiddle multipliers (``factor_*`` to ``real_*``, ``imag_*``)
+     - 170
+     - -42.9
+     - partial products and carry-save tree
+   * - Lane multiplier (``multiplier_q`` to ``partial_high``,
+       ``partial_low``)
+     - 110
+     - -41.2
+     - partial products and carry-save tree
+   * - Window multiplier (``u_corner_turn.smp_data`` to ``u_window``)
+     - 43
+     - -35.7
+     - partial products and carry-save tree
+   * - Integrator (``oldest`` to each entry's sums)
+     - 239
+     - -21.6
+     - the oldest-entry select and an accumulator adder
+
+Two single endpoints are left out of the table, a lane's convergence counter
+(-3.3 ps) and the FFT's delay register file read back into its own write
+port (-2.1 ps). Every class in the table is a multiplier or an adder inside
+one unit, with its launch and capture flops under the same clock gate. None
+crosses the die, and none reaches a port.
+
+Levers
+~~~~~~
+
+We take the levers in this order, and judge each attempt at placement and
+again after routing:
+
+#. Synthesis again at 833 ps from the same RTL. The synthesis estimate met
+   900 ps with 16 ps to spare, and it picks the structure of each adder and
+   multiplier against the period, so the carry-save trees and final adders
+   above are the first to gain.
+#. SLVT on the critical cones. The flow frees SLVT only for a last setup
+   repair in each stage and takes that repair back whole if it would put more
+   than 25% of the cells on SLVT (``flow/setup.tcl``). The whitener, the
+   spectral engine and the lanes hold 80% of the failing endpoints and 78%
+   of the cells, so even a quarter of their own cells on SLVT would stay
+   within the budget. Hold at FF must still close with SLVT in, since SLVT also makes
+   the short paths faster.
+#. Sizing and restructuring in the repair steps, with a setup margin if
+   routing takes back what placement gave.
+#. Placement. The whitener sits under the ingress pins and the lanes east of
+   the banks already, and no failing class crosses between units, so there is
+   little to gain.
+#. The clock tree. A root nearer the loads or fewer levels would give back
+   part of the 9 ps of derate on unshared branches.
+#. Useful skew, only on a path pair that a report names. It would be written
+   here with the skew bound of 30 ps and the SRAM leads kept.
+
+Result
+~~~~~~
+
+The first lever was enough. Run 19 synthesized the RTL again at 833 ps
+(86,308 cells against 80,861, 5.4% more cell area) and took the unchanged
+flow to GDS, with no SLVT cell. Sign-off gave +20.3 ps of setup slack at SS,
+on a path from the last FFT stage into the power unit, and +11.0 ps of hold at
+FF. The skew on ``clk`` is 25.9 ps at SS and the least SRAM lead 52.0 ps at
+FF. The later levers were not needed, so the SLVT share stays 0% in every
+unit. The run record is ``runs/11_speed_grade.rst``.
+
 RTL freeze
 ----------
 

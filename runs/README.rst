@@ -52,6 +52,9 @@ Records
 * ``hold_buffers_run13.txt``, ``hold_buffers_run17.txt``: the hold buffers
   by the path each one fixes, written by ``make hold-table``
 * ``10_release.rst``: release 1.0, ``make signoff`` from a clean clone
+* ``11_speed_grade.rst``: the 1.2 GHz grade, run 19, against run 17, and
+  ``hold_buffers_run19.txt``
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the
-base revision (run 17) and the change-order revision (run 18).
+base revision (run 17), the change-order revision (run 18) and the 1.2 GHz
+grade (run 19).
