@@ -12,6 +12,13 @@ Each mode has one self-contained SDC file. Times are in ps and loads in fF,
 the units of the ASAP7 Liberty files. The sign-off configuration and
 ``design.json`` give times in ns.
 
+The core period is a variable of each file. It is 900 ps unless the
+environment sets ``CORE_PERIOD_PS``, which the 1.2 GHz grade sets to 833 in
+its flow (``flow/grade_1200.mk``) and in its sign-off modes
+(``signoff/imphal_cfi_1200.toml``). The crossing and reset bounds below are
+one core period, so they follow it. Everything else, the port budgets
+included, is the same in both.
+
 .. list-table::
    :header-rows: 1
 
@@ -127,7 +134,8 @@ clock, which leaves about 470 ps from pin to flop. An output has the same
 470 ps from the clock edge at the launching flop to the pin, its
 clock-to-output included. This is why every north port has a register next
 to its pin: 470 ps at SS covers the wire from the edge to the first row of
-flops and a buffer or two, but no logic. The ring ports have
+flops and a buffer or two, but no logic. At 833 ps the same budget leaves
+833 - 360 - 27 = 446 ps, or about 405 ps after the derates. The ring ports have
 10 ns - 4.5 ns - 27 ps, or about 5 ns, which is ample for the ring node on the
 west strip.
 
@@ -171,12 +179,12 @@ the cut of the scan ports in ``func``.
    * - Exception
      - Modes
      - Reason
-   * - ``set_max_delay -ignore_clock_latency 900`` from ``rst_n``
+   * - ``set_max_delay -ignore_clock_latency`` (one core period) from ``rst_n``
      - both
      - The pin is asynchronous and enters a two-stage synchronizer on
        ``clk``. The bound keeps the wire to the first stage within one core
        period.
-   * - ``set_max_delay -ignore_clock_latency 900`` from ``ring_rst_n``
+   * - ``set_max_delay -ignore_clock_latency`` (one core period) from ``ring_rst_n``
      - both
      - The pin is asynchronous and enters a two-stage synchronizer on
        ``ring_clk``. It gets the same bound as ``rst_n``, which keeps the wire
@@ -185,12 +193,12 @@ the cut of the scan ports in ``func``.
      - both
      - The synchronizer resolves either order of the reset edge and the clock
        edge, so there is no hold requirement.
-   * - ``set_max_delay -ignore_clock_latency 900`` from ``clk`` to
+   * - ``set_max_delay -ignore_clock_latency`` (one core period) from ``clk`` to
        ``ring_clk`` and from ``ring_clk`` to ``clk``
      - both
-     - Every crossing passes a synchronizer or is held data. With 900 ps of
-       data path, held data settles well inside the two cycles of the
-       receiving synchronizer.
+     - Every crossing passes a synchronizer or is held data. With one core
+       period of data path, held data settles well inside the two cycles of
+       the receiving synchronizer.
    * - ``set_false_path -hold`` between ``clk`` and ``ring_clk``, both ways
      - both
      - The clocks have no phase relation, so a hold check between them means

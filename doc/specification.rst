@@ -295,9 +295,10 @@ in bursts.
 Clocks and resets
 -----------------
 
-``clk`` (900 ps) runs the whole datapath and ``ring_clk`` (10 ns) only the ring
-node and its registers. The two are asynchronous and share only the commit and
-status handshakes and the configuration data that those handshakes qualify.
+``clk`` (900 ps, or 833 ps in the 1.2 GHz grade) runs the whole datapath and
+``ring_clk`` (10 ns) only the ring node and its registers. The two are
+asynchronous and share only the commit and status handshakes and the
+configuration data that those handshakes qualify.
 
 Both resets are asynchronous at the pins and active low. Each goes through a
 two-stage synchronizer (``cfi_reset_sync``) in its own domain and is then used
@@ -572,7 +573,9 @@ from its last flop to the pin. After the change order the ingress input delay
 is 450 ps (about 380 ps left) and the egress output delay 495 ps (about 280 ps
 from the flop to the pin). Every port has a flop next to its pin, and
 ``in_ready`` and ``out_valid`` come straight from flops, so the base layout
-keeps that margin. The ring ports have 4.5 ns of a 10 ns period.
+keeps that margin. In the 1.2 GHz grade the same budgets leave 833 - 360 -
+27 = 446 ps, or about 405 ps less the derate. The ring ports have 4.5 ns of a
+10 ns period.
 ``doc/constraints.rst`` gives the constraints.
 
 Speed grade 1.2 GHz
