@@ -211,6 +211,6 @@ Not checked
 
 The grade was judged at 833 ps only. Its SRAM timing, power, drop and clock
 leads rest on typical-only SRAM views and are estimates. The DRC deck checked
-65 of the die's 325 windows in its run, and no further draw was made on the
-grade. The attempts planned after synthesis (SLVT, placement, the clock tree,
+65 of the die's 325 windows in its run; three further draws brought that to
+179 (``12_release.rst``). The attempts planned after synthesis (SLVT, placement, the clock tree,
 useful skew) were not needed and were not run.

@@ -54,6 +54,8 @@ Records
 * ``10_release.rst``: release 1.0, ``make signoff`` from a clean clone
 * ``11_speed_grade.rst``: the 1.2 GHz grade, run 19, against run 17, and
   ``hold_buffers_run19.txt``
+* ``12_release.rst``: release 1.1, ``make signoff`` from a clean clone of the
+  three revisions, GDS checksums with fixed header dates
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the
 base revision (run 17), the change-order revision (run 18) and the 1.2 GHz
