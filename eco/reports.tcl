@@ -1,8 +1,8 @@
 # Reports that the change order takes more than once
 
-# Setup and hold slack of every north port at both corners, one row each,
+# Setup and hold slack of every north port at each corner, one row each,
 # and the worst of each. A port without a timed path counts as failing.
-proc report_ports {file} {
+proc report_ports {file {corners {ss ff}}} {
   set fh [open $file w]
   puts $fh "port\tdirection\tcorner\tsetup_ps\thold_ps"
   set worst_setup 1e9
@@ -17,7 +17,7 @@ proc report_ports {file} {
     set bterm [[ord::get_db_block] findBTerm $name]
     set port [get_ports $name]
     set direction [string tolower [$bterm getIoType]]
-    foreach corner {ss ff} {
+    foreach corner $corners {
       set slack {}
       foreach delay {max min} {
         if {$direction eq "input"} {

@@ -15,8 +15,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Before routing, wires are estimated from the placement
-if {$stage eq "final"} {
-  read_spef $build/final.spef
+if {$stage in {final eco}} {
+  read_spef $build/$stage.spef
 } else {
   set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
   estimate_parasitics -placement
@@ -31,7 +31,7 @@ if {[info exists ::env(CLOCK_REPORT)]} {
   set report $::env(CLOCK_REPORT)
 }
 set out [open $report w]
-puts $out "corner $corner, stage $stage, early clock arrivals at rising edges, [expr {$stage eq "final" ? "extracted" : "estimated"}] wires"
+puts $out "corner $corner, stage $stage, early clock arrivals at rising edges, [expr {$stage in {final eco} ? "extracted" : "estimated"}] wires"
 puts $out ""
 
 # Flops of each clock

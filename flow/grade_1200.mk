@@ -13,3 +13,10 @@ GRADE_TAG := period=$(CORE_PERIOD_PS)
 SIGNOFF_CONFIG  := signoff/$(DESIGN)_1200.toml
 VIEWS_COMMITTED := views/1200
 SCAN_OUT        := build/scan_1200
+
+# Its change order: the base's change-order script on the grade's routed
+# database, in a folder, configuration and views folder of its own, so that
+# the base's change order (build/imphal_cfi_eco, views/eco) is left alone
+ECO                 := build/$(DESIGN)_1200_eco
+ECO_CONFIG          := signoff/$(DESIGN)_1200_eco.toml
+ECO_VIEWS_COMMITTED := views/1200_eco

@@ -2,17 +2,8 @@
 
 source flow/setup.tcl
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc fail {message} {
-  puts "FAIL hold_table: $message"
-  exit 1
-}
+source flow/report_helpers.tcl
+set report_name hold_table
 
 # Inputs
 set corner [setting HOLD_CORNER ff]

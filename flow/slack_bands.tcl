@@ -8,17 +8,8 @@
 
 source flow/setup.tcl
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc fail {message} {
-  puts "FAIL slack_bands: $message"
-  exit 1
-}
+source flow/report_helpers.tcl
+set report_name slack_bands
 
 set database [setting SLACK_DB $build/final.odb]
 set spef [file rootname $database].spef

@@ -66,16 +66,19 @@ def budget_faults(delays, kind, patterns, expected, ports):
     return faults
 
 
-def read_ports(path):
+def read_ports(paths):
     ports = {}
-    with open(path) as handle:
-        header = handle.readline().split()
-        if header != ["port", "direction", "corner", "setup_ps", "hold_ps"]:
-            raise ValueError(f"unexpected header {header}")
-        for line in handle:
-            if line.strip():
-                name, direction, corner, setup, hold = line.split()
-                ports.setdefault(name, {})[corner] = (setup, hold)
+    for path in paths:
+        with open(path) as handle:
+            header = handle.readline().split()
+            if header != ["port", "direction", "corner", "setup_ps", "hold_ps"]:
+                raise ValueError(f"unexpected header {header} in {path}")
+            for line in handle:
+                if line.strip():
+                    name, direction, corner, setup, hold = line.split()
+                    if corner in ports.get(name, {}):
+                        raise ValueError(f"{name} has two {corner} rows")
+                    ports.setdefault(name, {})[corner] = (setup, hold)
     return ports
 
 
@@ -99,15 +102,73 @@ def components(path, skipped):
     return cells
 
 
+def pins(path):
+    """Signal pins of a DEF by name: layer, box, placed point and orientation, and the DEF's M-layer tracks."""
+    text = open(path).read()
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"no PINS section in {path}")
+    found = {}
+    for entry in section.group(1).split(";"):
+        if not entry.strip().startswith("-") or "+ SPECIAL" in entry:
+            continue
+        name = entry.split()[1]
+        shape = re.search(r"\+\s+LAYER\s+(\S+)\s+(\(.*?\)\s*\(.*?\))\s+\+\s+(?:FIXED|PLACED)"
+                          r"\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry, re.S)
+        if not shape:
+            raise ValueError(f"pin {name} in {path} has no single placed shape")
+        layer, box, x, y, orient = shape.groups()
+        found[name] = (layer, " ".join(box.split()), int(x), int(y), orient)
+    tracks = {}
+    for origin, step, layer in re.findall(r"^TRACKS X (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M):
+        tracks[layer] = (int(origin), int(step))
+    return found, tracks
+
+
+def pin_faults(base, eco, tracks, egress_tracks):
+    """Egress pins moved east by whole tracks of their layer in the same order; every other pin kept."""
+    faults = []
+    if sorted(base) != sorted(eco):
+        faults.append(f"pins differ: {sorted(set(base) ^ set(eco))[:5]}")
+        return faults, None
+    egress = [name for name in base if name.startswith("out_")]
+    shifts = set()
+    for name in sorted(base):
+        before, after = base[name], eco[name]
+        if name not in egress:
+            if before != after:
+                faults.append(f"{name}: moved from ({before[2]}, {before[3]}) to ({after[2]}, {after[3]})")
+            continue
+        layer = after[0]
+        if layer not in tracks:
+            faults.append(f"{name}: no vertical tracks for {layer}")
+            continue
+        origin, step = tracks[layer]
+        if (after[0], after[1], after[3], after[4]) != (before[0], before[1], before[3], before[4]):
+            faults.append(f"{name}: layer, shape, y or orientation changed")
+        if (after[2] - origin) % step:
+            faults.append(f"{name}: x {after[2]} is off the {layer} tracks")
+        if (after[2] - before[2]) != egress_tracks * step:
+            faults.append(f"{name}: moved {after[2] - before[2]} nm, {egress_tracks} tracks are {egress_tracks * step} nm")
+        shifts.add(after[2] - before[2])
+    order_before = sorted(egress, key=lambda name: base[name][2])
+    order_after = sorted(egress, key=lambda name: eco[name][2])
+    if order_before != order_after:
+        faults.append("the egress pins changed their order")
+    return faults, (len(egress), sorted(shifts))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdc", required=True, help="constraints of the change order")
     parser.add_argument("--ingress-ps", type=float, required=True, help="ingress input delay")
     parser.add_argument("--egress-ps", type=float, required=True, help="egress output delay")
-    parser.add_argument("--ports", required=True, help="port slack table of the ECO")
+    parser.add_argument("--ports", required=True, nargs="+", help="port slack tables of the ECO, one per corner")
     parser.add_argument("--base-def", required=True)
     parser.add_argument("--eco-def", required=True)
     parser.add_argument("--touched-pct", type=float, required=True, help="largest share of touched cells")
+    parser.add_argument("--egress-tracks", type=int, required=True, help="egress shift in tracks of the pin layer")
+    parser.add_argument("--macros", required=True, help="SRAM masters, which must keep their places")
     parser.add_argument("--skip", required=True,
                         help="masters of physical cells and macros, as glob patterns")
     args = parser.parse_args()
@@ -128,7 +189,7 @@ def main():
     for name, corners in sorted(ports.items()):
         for corner in CORNERS:
             if corner not in corners:
-                faults.append(f"{name}: no {corner} row in {args.ports}")
+                faults.append(f"{name}: no {corner} row in {' '.join(args.ports)}")
                 continue
             for check, value in zip(("setup", "hold"), corners[corner]):
                 if value == "none":
@@ -143,6 +204,30 @@ def main():
     print(f"ports {len(ports)}, ingress input delay {args.ingress_ps:g} ps, egress output delay {args.egress_ps:g} ps")
     for (corner, check), (slack, name) in sorted(worst.items()):
         print(f"  worst {check:5} at {corner}: {slack:7.1f} ps  {name}")
+
+    # Pins and SRAMs
+    macro_masters = args.macros.split()
+    try:
+        base_pins, tracks = pins(args.base_def)
+        eco_pins, _ = pins(args.eco_def)
+        base_macros = components(args.base_def, [])
+        eco_macros = components(args.eco_def, [])
+    except (OSError, ValueError) as error:
+        print(f"FAIL eco_check: {error}")
+        return 1
+    found, moved_group = pin_faults(base_pins, eco_pins, tracks, args.egress_tracks)
+    faults += found
+    if moved_group:
+        count, shifts = moved_group
+        print(f"pins {len(base_pins)}: {count} egress pins moved by {', '.join(f'{shift / 1000:.3f}' for shift in shifts)} um "
+              f"({args.egress_tracks} tracks expected), the others where they were")
+    sram_names = [name for name, cell in base_macros.items() if cell[0] in macro_masters]
+    if not sram_names:
+        faults.append(f"no SRAM of {args.macros} in {args.base_def}")
+    for name in sram_names:
+        if eco_macros.get(name) != base_macros[name]:
+            faults.append(f"{name}: SRAM moved or changed, {base_macros[name]} -> {eco_macros.get(name)}")
+    print(f"SRAMs {len(sram_names)} checked against their places in the base")
 
     # Touched cells
     skipped = args.skip.split()
@@ -173,8 +258,8 @@ def main():
     if faults:
         print(f"FAIL eco_check: {len(faults)} {'fault' if len(faults) == 1 else 'faults'}")
         return 1
-    print("PASS eco_check: budgets as the change order sets them, no port slack negative, "
-          f"{share:.3f}% of the cells touched")
+    print("PASS eco_check: budgets as the change order sets them, no port slack negative, egress pins on their "
+          f"new tracks, SRAMs in place, {share:.3f}% of the cells touched")
     return 0
 
 

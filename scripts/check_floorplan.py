@@ -17,6 +17,8 @@ INGRESS_WEST_UM = 10.0
 INGRESS_EAST_UM = 90.0
 EGRESS_MAX_WIDTH_UM = 60.0
 EGRESS_CORNER_GAP_UM = 50.0
+# What is left of that gap after the change order's 40 um shift
+EGRESS_CHANGE_ORDER_GAP_UM = 10.0
 PIN_TOLERANCE_UM = 1.0
 
 # Scan
@@ -201,7 +203,7 @@ def side_of(block, box):
     return "inside"
 
 
-def check_pins(block, report):
+def check_pins(block, report, change_order):
     die = block.getDieArea()
     boxes = {}
     for bterm in block.getBTerms():
@@ -243,10 +245,11 @@ def check_pins(block, report):
     end = max(box.xMax() for box in egress)
     width = um(block, end - start)
     gap = um(block, die.xMax() - end)
-    report.item("egress_span", width <= EGRESS_MAX_WIDTH_UM + tolerance and gap >= EGRESS_CORNER_GAP_UM - tolerance,
+    bound = EGRESS_CHANGE_ORDER_GAP_UM if change_order else EGRESS_CORNER_GAP_UM
+    report.item("egress_span", width <= EGRESS_MAX_WIDTH_UM + tolerance and gap >= bound - tolerance,
                 f"x {um(block, start - west_edge):.2f} to {um(block, end - west_edge):.2f} um, {width:.2f} um wide, "
                 f"ends {gap:.2f} um from the north-east corner (at most {EGRESS_MAX_WIDTH_UM:g} wide, "
-                f"at least {EGRESS_CORNER_GAP_UM:g} from the corner)")
+                f"at least {bound:g} from the corner{' on a change order' if change_order else ''})")
 
 
 def iterm_name(iterm):
@@ -428,6 +431,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, repeated")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan, for the starting utilization")
     parser.add_argument("--settings", required=True, help="the flow's settings file")
+    parser.add_argument("--change-order", action="store_true",
+                        help="the layout of a change order, whose egress group lies 40 um further east")
     args = parser.parse_args()
 
     report = Report()
@@ -443,7 +448,7 @@ def main():
     check_outline(block, report)
     check_utilization(block, report, settings, floorplan)
     check_macros(block, report)
-    check_pins(block, report)
+    check_pins(block, report, args.change_order)
     check_scan(block, report)
     check_routing_layers(block, report, settings)
 

@@ -7,11 +7,13 @@ rm -rf "$WORK"
 mkdir -p "$WORK"
 failures=0
 
+# ECO_PORTS holds one table per corner, ss first
 check() {
   local sdc=$1 ports=$2 eco_def=$3
-  python3 scripts/check_eco.py --sdc "$sdc" --ports "$ports" --base-def "$BASE_DEF" --eco-def "$eco_def" \
-    $ECO_CHECK_ARGS --skip "$ECO_SKIP"
+  eval python3 scripts/check_eco.py --sdc "$sdc" --ports $ports --base-def "$BASE_DEF" --eco-def "$eco_def" \
+    "$ECO_CHECK_ARGS" --skip "'$ECO_SKIP'"
 }
+read -r ss_ports other_ports <<< "$ECO_PORTS"
 
 # judge NAME TEXT: the intact inputs pass, the damaged ones fail with TEXT
 judge() {
@@ -43,8 +45,8 @@ judge egress_budget "out_data\[0\]: no output delay -max" $?
 
 # One egress port missing setup by a picosecond at the slow corner
 awk -F'\t' 'BEGIN { OFS = "\t" } $1 == "out_data[0]" && $3 == "ss" { $4 = "-1.0" } { print }' \
-  "$ECO_PORTS" > "$WORK/ports.tsv"
-check "$ECO_SDC" "$WORK/ports.tsv" "$ECO_DEF" > "$WORK/port_slack.log" 2>&1
+  "$ss_ports" > "$WORK/ports.tsv"
+check "$ECO_SDC" "$WORK/ports.tsv $other_ports" "$ECO_DEF" > "$WORK/port_slack.log" 2>&1
 judge port_slack "out_data\[0\]: setup slack -1.0 ps at ss" $?
 
 # Every 40th standard cell moved by one site, 2.5% of them
@@ -74,5 +76,37 @@ EOF
 check "$ECO_SDC" "$ECO_PORTS" "$WORK/moved.def" > "$WORK/touched.log" 2>&1
 judge touched "FAIL eco_check" $?
 grep -q "cells touched, 2\.5" "$WORK/touched.log" || { echo "FAIL selftest touched: no share of 2.5% reported"; failures=$((failures + 1)); }
+
+# The fast corner's table left out
+check "$ECO_SDC" "$ss_ports" "$ECO_DEF" > "$WORK/corner.log" 2>&1
+judge corner "in_data\[0\]: no ff row" $?
+
+# out_tag[3] one track short of the others
+python3 - "$ECO_DEF" "$WORK/pin.def" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"(- out_tag\[3\] .*?\+ FIXED \( )(\d+)", lambda found: found.group(1) + str(int(found.group(2)) - 48),
+                      text, count=1, flags=re.S)
+assert count == 1
+open(sys.argv[2], "w").write(text)
+EOF
+check "$ECO_SDC" "$ECO_PORTS" "$WORK/pin.def" > "$WORK/pin.log" 2>&1
+judge pin "out_tag\[3\]: moved" $?
+
+# One SRAM moved by a site
+python3 - "$ECO_DEF" "$WORK/sram.def" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"(fakeram7_64x28 \+ FIXED \( )(\d+)", lambda found: found.group(1) + str(int(found.group(2)) + 54),
+                      text, count=1)
+assert count == 1
+open(sys.argv[2], "w").write(text)
+EOF
+check "$ECO_SDC" "$ECO_PORTS" "$WORK/sram.def" > "$WORK/sram.log" 2>&1
+judge sram "SRAM moved" $?
 
 [[ $failures -eq 0 ]]
