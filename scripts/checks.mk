@@ -62,19 +62,25 @@ ci-scan-shift: $(LAST_NETLIST)
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-# Every level to GDS, then the whole sign-off run and the project's own checks
-SIGNOFF_STEPS ?= signoff-whole xreset scan-shift signoff-floorplan signoff-slvt \
+# Every level to GDS for the four revisions, their whole sign-off runs side
+# by side, then the project's own checks. Under make signoff each whole run
+# applies the release bars, so an item of signoff/pending fails it.
+SIGNOFF_STEPS ?= grade-build grade-eco-build \
+                 signoff-whole+eco-signoff-whole+grade-signoff-whole+grade-eco-signoff-whole \
+                 xreset scan-shift signoff-floorplan signoff-slvt \
                  clock-report clock-report-selftest hold-table hold-table-selftest \
-                 eco-check eco-check-selftest eco-equivalence eco-signoff \
-                 grade-build grade-signoff-whole grade-scan-shift grade-signoff-floorplan \
-                 grade-signoff-slvt grade-clock-report grade-hold-table grade-signoff-equivalence \
-                 grade-eco-budgets
-.PHONY: signoff signoff-whole signoff-floorplan signoff-slvt
-signoff: final views eco
-	scripts/ci_steps.sh $(SIGNOFF_STEPS)
+                 eco-check eco-check-selftest eco-equivalence eco-floorplan eco-floorplan-selftest \
+                 grade-scan-shift grade-signoff-floorplan grade-signoff-slvt grade-clock-report \
+                 grade-hold-table grade-signoff-equivalence grade-eco-budgets \
+                 grade-eco-check grade-eco-check-selftest grade-eco-equivalence grade-eco-floorplan \
+                 grade-eco-clock-report grade-eco-hold-table grade-eco-slvt grade-eco-scan-shift
+SIGNOFF_BARS ?=
+.PHONY: signoff signoff-whole signoff-floorplan signoff-slvt grade-eco-build
+signoff: final views eco eco-views
+	SIGNOFF_BARS=--release scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 signoff-whole:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_CONFIG)))
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan LAST_DEF=$(BUILD)/final.def
@@ -90,6 +96,10 @@ grade-build:
 
 grade-%:
 	$(MAKE) --no-print-directory GRADE=1200 $*
+
+# The grade's change order with its views
+grade-eco-build:
+	$(MAKE) --no-print-directory GRADE=1200 eco eco-views
 
 # The routed netlist of the last stage against the RTL, on the grade's final layout
 signoff-equivalence:

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Runs make targets one after another and counts them, with the open items of signoff/pending
 #   scripts/ci_steps.sh TARGET...
+# Targets joined by + (a+b) run side by side, each with its own log.
 set -uo pipefail
 
 make_command=${MAKE:-make}
@@ -18,12 +19,10 @@ passed=0
 failed=0
 open=()
 failures=()
-for step in "$@"; do
-  echo "=== $step"
-  start=$SECONDS
-  $make_command --no-print-directory "$step" 2>&1 | tee "$logs/$step.log"
-  status=${PIPESTATUS[0]}
-  took=$((SECONDS - start))
+
+# judge STEP STATUS SECONDS
+judge() {
+  local step=$1 status=$2 took=$3
   if [[ $status -eq 0 ]] && listed "$step"; then
     echo "=== $step passed in ${took} s, but signoff/pending still lists it: remove the row"
     failed=$((failed + 1))
@@ -40,6 +39,35 @@ for step in "$@"; do
     failed=$((failed + 1))
     failures+=("$step")
   fi
+}
+
+for group in "$@"; do
+  start=$SECONDS
+  if [[ $group != *+* ]]; then
+    echo "=== $group"
+    $make_command --no-print-directory "$group" 2>&1 | tee "$logs/$group.log"
+    judge "$group" "${PIPESTATUS[0]}" $((SECONDS - start))
+    continue
+  fi
+  IFS=+ read -ra steps <<< "$group"
+  pids=()
+  for step in "${steps[@]}"; do
+    echo "=== $step (side by side, log in $logs/$step.log)"
+    (
+      $make_command --no-print-directory "$step" > "$logs/$step.log" 2>&1
+      status=$?
+      echo $((SECONDS - start)) > "$logs/$step.time"
+      exit $status
+    ) &
+    pids+=($!)
+  done
+  for index in "${!steps[@]}"; do
+    step=${steps[$index]}
+    wait "${pids[$index]}"
+    status=$?
+    tail -n 3 "$logs/$step.log"
+    judge "$step" "$status" "$(cat "$logs/$step.time" 2>/dev/null || echo $((SECONDS - start)))"
+  done
 done
 
 {
