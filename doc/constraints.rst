@@ -126,6 +126,29 @@ the clock pin.
 The minimum delay of 0 keeps a hold check on every clocked port, since the
 neighbour may launch right on the clock edge.
 
+The reference register is chosen afresh in every timing session. For each
+rising-edge register of the clock (SRAMs and clock gates left out) the
+helper takes the clock arrival midway between early and late, averages these
+into the mean, and picks the register whose arrival lies nearest it at every
+corner loaded. The choice therefore depends on which corners the session
+holds. Sign-off times one corner a session, so each corner gets the register
+nearest its own mean (at SS on the grade's change order, run 20:
+``gen_lane[0].u_lane.u_sweep.total[9]``, 361.9 ps). A session with SS and FF
+loaded together picks the register that is nearest the mean at both, which
+can be another one. The project's port table (``eco/ports.tcl``, used by
+``make eco-check`` and ``make eco-budgets``) follows sign-off and loads one
+corner a session, with the extraction read before the constraints.
+
+The two timers still differ in what they take from that register. Sign-off
+compares the port path with the register's late clock arrival, while the
+router takes its early arrival, derated by 0.95, and adds back the common
+clock path (CRPR). At SS this puts the router's required time at an output
+about 40 ps earlier than sign-off's. On the grade's moved and unrepaired
+layout ``out_tag[2]`` has +24.8 ps in sign-off's slack check and -16.8 ps in
+the router, with mean arrivals of 361.9 and 361.7 ps. The project's check is
+therefore the stricter of the two, and a change order is repaired until that
+check passes.
+
 The north-edge budget follows from the period. With an input delay of 360 ps
 the path from the pin to the first flop has 900 - 360 - 27 = 513 ps, less
 the setup time of that flop. The 5% derates take about 5% of a period

@@ -161,3 +161,61 @@ model self-test or the layout run (``runs/``) that shows the case.
        After beat 511 without ``in_last``, beats are discarded up to and
        including the next ``in_last``.
      - bench run ``malformed``
+
+The plan for the change order on the 1.2 GHz grade was read once against the
+budgets, the limits and the existing change-order scripts and configuration
+before any work on it. Four cases failed, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The base's frozen table keeps ``placement``, so moving a cell toward
+       the new pins, or widening one that legalization then displaces,
+       would fail ``frozen`` however few cells it touched.
+     - high
+     - The repair levers agree with the table: with ``placement`` kept, only
+       added buffers and same-footprint swaps. Moving or widening a cell
+       needs ``placement`` out of the table with a reason, the SRAM
+       positions held by the project's check, and the 2% goal.
+     - sign-off ``frozen`` and ``eco_touched_pct`` on run 20 (five LVT
+       swaps, ``placement`` kept)
+   * - G2
+     - The starting slack mixed two timers. The project's port table picked
+       its reference register with both corners loaded and read up to 91 ps
+       below sign-off on the same layout.
+     - high
+     - The moved and unrepaired grade was timed by sign-off's slack check
+       and by the project's check first, and the project's check now times
+       one corner a session. The remaining gap of about 40 ps at an output
+       comes from what each timer takes from the reference register
+       (``doc/constraints.rst``).
+     - ``runs/13_grade_eco.rst``, sign-off ``slack``
+   * - G3
+     - The floorplan and pin check holds the egress group 50 um from the
+       north-east corner, which a change order breaks by design (21.1 um).
+     - medium
+     - On a change-order layout the check takes the plan's 10 um bound, and
+       it runs on both change orders.
+     - ``make eco-floorplan`` and ``make grade-eco-floorplan``, and their
+       selftests
+   * - G4
+     - ``GRADE=1200`` changed only the build folder, so the grade's change
+       order would have written into run 18's folder and ``views/eco`` and
+       been judged by the base's configuration.
+     - medium
+     - The grade's change order has its own folder, configuration and views
+       folder (``build/imphal_cfi_1200_eco``,
+       ``signoff/imphal_cfi_1200_eco.toml``, ``views/1200_eco``).
+     - run 18 rebuilt byte for byte after run 20 was built, and ``make
+       signoff`` rebuilding it with its record matched
+
+Also checked, with no failing case: output hold at FF after faster drivers,
+the locked 360 ps port entries against the 450 and 495 ps constraints (the
+limit is a floor), and the touched-cell budget against the 139 egress ports.

@@ -95,19 +95,35 @@ What is checked
    * - Check
      - Command
      - What it holds
-   * - Budgets and touched cells
+   * - Budgets, pins, SRAMs and touched cells
      - ``make eco-check``
      - ``scripts/check_eco.py`` reads ``constraints/eco/func.sdc`` and fails
        unless every ingress data port has exactly one maximum input delay of
        450 ps and every egress data port one maximum output delay of 495 ps.
-       It fails on any north port whose setup or hold slack in
-       ``eco_ports.tsv`` is negative or missing at either corner, and counts
-       the standard cells that were added, resized, moved or removed between
-       the base DEF and ``eco.def`` against 2%.
+       It fails on any north port whose setup or hold slack is negative or
+       missing at SS or FF in the port tables of ``eco/ports.tcl``, which
+       times one corner a session as sign-off does. It compares the pins of
+       the base DEF and ``eco.def``: every egress pin must sit exactly 833
+       tracks east on its M5 track, with its layer, shape, y and order kept,
+       and every other pin and every SRAM where it was. It counts the
+       standard cells that were added, resized, moved or removed against 2%.
    * - The same check on damaged inputs
      - ``make eco-check-selftest``
      - A 360 ps ingress delay on one port, the egress delay left out, one port
-       at -1 ps, and 2.5% of the cells moved by one site must each fail.
+       at -1 ps, 2.5% of the cells moved by one site, the FF table left out,
+       ``out_tag[3]`` one track short and one SRAM moved by a site must each
+       fail.
+   * - Floorplan and pins
+     - ``make eco-floorplan``, ``make eco-floorplan-selftest``
+     - The base's floorplan and pin check with ``--change-order``, under
+       which the egress group must end at least 10 um from the north-east
+       corner instead of 50 um. The selftest moves the group on to 5 um
+       from the corner and must see it fail.
+   * - Clock tree, hold buffers, SLVT, scan
+     - ``make eco-clock-report``, ``eco-hold-table``, ``eco-slvt``,
+       ``eco-scan-shift``
+     - The base's own checks on ``eco.odb`` and ``eco.v``. Since the tree is
+       frozen, the clock report must give the base's figures.
    * - Equivalence with the RTL
      - ``make eco-equivalence``
      - The equivalence job of the base (``tools/equivalence.sh``) on
@@ -141,7 +157,16 @@ Running it
    make final                 # the base revision, if it is not built yet
    make eco                   # the script, then the GDS
    make eco-check eco-check-selftest eco-equivalence
+   make eco-floorplan eco-clock-report eco-hold-table eco-slvt eco-scan-shift
    make eco-signoff
+
+The grade's change order runs the same way with ``GRADE=1200`` (or the
+``grade-`` prefix, as in ``make grade-eco-check``). It starts from
+``build/imphal_cfi_1200``, builds in ``build/imphal_cfi_1200_eco``, is judged
+by ``signoff/imphal_cfi_1200_eco.toml`` and commits its views to
+``views/1200_eco``, so that run 18's folder and views stay as they are.
+``make ports-table PORTS_DB=FILE`` writes the port tables of any routed
+database without rebuilding it.
 
 ``ECO_BASE`` points the script at another routed base folder, and
 ``signoff run signoff/imphal_cfi_eco.toml -D base=FOLDER`` judges the result
@@ -167,8 +192,40 @@ slack under the new budgets, and no cell had to change. The revisions on
 runs 13 and 17 each passed their whole sign-off run (``SIGNOFF PASS``) with 0
 cells touched.
 
-The script has not been tried on a base whose ports fail after the move.
-Its repair branch has only been run with a forced margin, and in that run it
-did not lift the worst egress path, whose cost is the longer wire behind the
-port buffer. If a later base leaves an egress port short, buffering that wire
-is the next step.
+Run 20, on the 1.2 GHz grade, is the first base whose ports failed the
+project's check after the move, and the section below describes it.
+
+Change order on the 1.2 GHz grade
+---------------------------------
+
+At 833 ps an egress path has 833 - 495 - 27 = 311 ps from the mean clock
+arrival to the pin, against 378 ps at 900 ps, and the launching register's
+own clock is timed late, with the 5% derate on its branch of the tree. The
+register of ``out_tag[2]`` is clocked at 387.9 ps at SS on that late path,
+26 ps after the mean of 361.9 ps, which leaves about 285 ps for the
+clock-to-output, the inverter, the port buffer and the wire. That is tight for the handful of ports whose register drives the port
+buffer through an ``INVx1``.
+
+The move was first timed with nothing repaired. In sign-off's slack check
+the worst egress port, ``out_tag[2]``, fell from +51.3 to +24.8 ps at SS, and
+no port went below 0. The project's check, which is stricter by about 40 ps
+at an output (``doc/constraints.rst``, Port budgets), read -16.8 ps on
+``out_tag[2]`` and between -3.2 and -7.8 ps on ``out_tag[0]``,
+``out_tag[5]``, ``out_tag[6]`` and ``out_last``, with none below -25 ps.
+Ingress kept its slack (+35.1 ps in sign-off, +27.6 ps in the router). The
+five failing ports are one path class: the register, an RVT ``INVx1``
+beside it, the RVT ``BUFx2`` port buffer under the old pin, and 40 um of new
+M6 wire from that buffer to the new pin, with a 9% detour. The wire is on a
+good layer and nearly straight, so the cost is drive.
+
+The script's repair swaps threshold voltages and adds buffers, which both
+pass the frozen placement. It swapped the five inverters to LVT, 5 of the
+1,861 cells that the change order may touch, and the project's check then
+read +3.9 ps and sign-off +45.0 ps on ``out_tag[2]``. No buffer was needed,
+and no cell had to be widened or moved, so ``placement`` stays in the frozen
+table as for the base. Output hold at FF, where the budget allows 0 ps,
+stayed at +40.8 ps at its least, since none of the five ports is
+hold-critical. The hold repair of the hook now runs only when an endpoint
+fails hold, because on the first run it padded seven scan links in the
+lanes that met hold already. ``runs/13_grade_eco.rst`` has the figures and
+the sign-off run.

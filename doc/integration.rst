@@ -933,3 +933,259 @@ Not checked in the grade
 No chip-level flow has read the grade's views, and no flat timing of a top
 with them has been run. Its models are written with the same typical-only
 SRAM views as the base's, so any arc through an SRAM is an estimate.
+
+Change order on the 1.2 GHz grade
+---------------------------------
+
+The neighbour's new floorplan applies to the whole slot, so the 1.2 GHz grade
+gets the same change order as the base revision. Run 20 is the base's
+change-order script, with what the grade needs added, applied to run 19's
+routed database. It moves the egress group 39.984 um east in the same order,
+raises the ingress input delay to 450 ps and the egress output delay to
+495 ps, and leaves the clock tree as it was. ``make grade-eco-build`` builds it in
+``build/imphal_cfi_1200_eco``,
+which holds its GDS (``eco.gds``), netlist and SPEF (``views/imphal_cfi.v``
+and ``views/imphal_cfi.spef``). ``make grade-eco-commit-views`` copies its
+LEF, SDC and Liberty files to ``views/1200_eco``, and the ``rebuilt`` check of
+``signoff/imphal_cfi_1200_eco.toml`` holds them to the build. Every figure in
+this section compares ``views/1200_eco`` (run 20) with ``views/1200``
+(run 19), unless it names another file of the two builds.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The two LEF abstracts differ in 139 lines, one for each pin of the egress
+group (``out_data[0..127]``, ``out_tag[0..7]``, ``out_last``, ``out_valid``
+and ``out_ready``). Every one of these pins moves by 833 M5 tracks and keeps
+its layer, size, y and place in the order. The outline, the other 196 pins
+(``VDD`` and ``VSS`` included) and the 13 obstruction rectangles are
+unchanged. Run 20's abstract is identical byte for byte to that of the base
+change order, so the pin tables under Outline and pins and the notes under
+Change-order move hold for the grade, with run 19 in place of run 17 and run 20
+in place of run 18.
+
+.. code-block:: text
+
+   $ diff views/1200/imphal_cfi.lef views/1200_eco/imphal_cfi.lef | head -4
+   1137c1137
+   <         RECT  124.992 122.766 125.016 122.85 ;
+   ---
+   >         RECT  164.976 122.766 165 122.85 ;
+   $ diff views/1200/imphal_cfi.lef views/1200_eco/imphal_cfi.lef | grep -c '^>'
+   139
+   $ cmp views/eco/imphal_cfi.lef views/1200_eco/imphal_cfi.lef
+   $ echo $?
+   0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Egress group, M5, 0.432 um pitch
+     - Run 19
+     - Run 20
+   * - Centre of ``out_data[0]``, the first pin
+     - 125.004 um
+     - 164.988 um
+   * - Centre of ``out_ready``, the last pin
+     - 184.620 um
+     - 224.604 um
+   * - Extent of the group
+     - 124.992 to 184.632 um
+     - 164.976 to 224.616 um
+   * - Free edge east of the group
+     - 61.068 um
+     - 21.084 um
+
+The output buffers of the egress ports did not move, so each egress net now
+runs about 40 um along the north edge from its buffer to its pin. The models
+count that wire as part of the pin (see Timing models below).
+
+Constraints
+~~~~~~~~~~~
+
+The two SDC files differ in 276 lines, which are the maximum delays of the
+138 ingress and 138 egress data ports. The reference registers are the same
+in both, because the clock tree is frozen. The clock reports of the two
+builds (``reports/clock_ss.txt`` and ``reports/clock_ff.txt`` of run 19,
+``reports/clock_eco_ss.txt`` and ``reports/clock_eco_ff.txt`` of run 20) are
+identical apart from the stage named in their first line, so the top balances
+its registers against the same mean arrival as for run 19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Run 19
+     - Run 20
+   * - Maximum input delay of ``in_data``, ``in_tag``, ``in_last``,
+       ``in_valid`` (138 lines)
+     - 360 ps
+     - 450 ps
+   * - Maximum output delay of ``out_data``, ``out_tag``, ``out_last``,
+       ``out_valid`` (138 lines)
+     - 360 ps
+     - 495 ps
+   * - ``in_ready`` (output) and ``out_ready`` (input)
+     - 360 ps
+     - the same
+   * - Minimum delay of every port, ring port delays
+     - 0, 4.5 ns
+     - the same
+   * - Reference register of the port delays on ``clk`` (586 lines)
+     - ``gen_lane[0].u_lane.u_multiplier.partial_low[13]$_DFF_P_``
+     - the same
+   * - Reference register of the port delays on ``ring_clk`` (38 lines)
+     - ``u_ring.coef[5].value[0]$_DFF_P_``
+     - the same
+   * - Period of ``clk``, uncertainty, ``set_max_delay`` bounds
+     - 833 ps, 27 and 8 ps, 833 ps
+     - the same
+
+The block's own share of each cycle at 833 ps drops from 473 ps to 383 ps on
+ingress (833 - 450) and to 338 ps on egress (833 - 495).
+
+Timing models
+~~~~~~~~~~~~~
+
+Both sets of Liberty files have the same 333 pins and 634 arcs at every
+corner. They cannot be compared as text, because the model writer numbers its
+table templates afresh in each file, so we compared every arc's tables with
+the templates resolved. At each corner 354 arcs are identical and 280 differ.
+These are the late and early clock-to-output arcs of the 138 egress outputs,
+the setup and hold arcs of ``out_ready``, and the two clock-to-output arcs of
+``scan_out[13]``, whose driver shares its input net with that of
+``out_data[11]``. Outside the tables, only the capacitance of the 139 moved
+pins changed, and the maximum transition of ``out_ready`` (319.9 ps to
+313.7 ps at SS). The ingress, ``in_ready``, ring, reset, clock and other
+scan arcs are unchanged, and so are the clock tree paths and the minimum
+period of ``clk`` (819.0 ps at SS).
+
+The capacitance of each egress pin in the models is the extracted
+capacitance of its net from the output buffer to the pin. The first load of
+every egress table is that figure, so the top adds only its own load, as
+before. We read the arcs as for the grade above, at 20 ps transition on the
+clock and data pins with 4 fF beyond each output pin's own capacitance. The
+output transition is read on the late arc at the same load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins and arc, ps unless marked
+     - SS, run 19
+     - SS, run 20
+     - TT, run 19
+     - TT, run 20
+     - FF, run 19
+     - FF, run 20
+   * - ``out_data``, ``out_tag``, ``out_last``, ``out_valid`` (138 pins),
+       clock to output, late
+     - 617.6 / 529.4
+     - 621.8 / 568.3
+     - 435.3 / 380.3
+     - 441.2 / 406.2
+     - 331.2 / 295.1
+     - 337.0 / 314.3
+   * - the same, clock to output, early
+     - 475.8 / 502.7
+     - 496.6 / 534.5
+     - 349.5 / 365.0
+     - 364.5 / 387.4
+     - 276.0 / 285.0
+     - 287.4 / 302.6
+   * - the same, output transition
+     - 39.0 / 36.3
+     - 130.4 / 108.1
+     - 24.3 / 22.8
+     - 86.7 / 71.6
+     - 16.8 / 15.9
+     - 64.7 / 52.7
+   * - the same, capacitance, fF
+     - 0.17 / 0.12
+     - 11.43 / 8.77
+     - 0.17 / 0.12
+     - 11.43 / 8.77
+     - 0.17 / 0.12
+     - 11.43 / 8.77
+   * - ``out_ready``, setup
+     - -116.0
+     - -111.2
+     - -106.0
+     - -101.9
+     - -94.6
+     - -91.1
+   * - ``out_ready``, hold
+     - 235.6
+     - 231.4
+     - 191.0
+     - 187.4
+     - 160.9
+     - 157.8
+   * - ``out_ready``, capacitance, fF
+     - 0.62
+     - 6.22
+     - 0.65
+     - 6.25
+     - 0.69
+     - 6.29
+
+The longer egress nets add 24.2 to 53.7 ps to the late clock-to-output of the
+``out_data`` pins at SS, and ``out_data[85]`` moves most (560.7 ps to
+614.5 ps). The five pins whose inverters were swapped to LVT (see Cells below)
+gained only 4.2 to 11.9 ps, so the worst pin of the group at SS is still
+``out_tag[2]`` and rises by 4.2 ps. Every early figure rises as well, which
+gives the neighbour more hold margin. The neighbour's receiving flops see
+edges of up to 130.4 ps at SS instead of 39.0 ps, and its driver of
+``out_ready`` sees 6.22 fF instead of 0.62 fF. ``out_ready`` itself arrives
+about 4 ps later at its register, which shows as a larger setup and a smaller
+hold figure. The largest change among the other arcs is that of
+``scan_out[13]``, 0.25 ps at SS (645.8 ps to 646.0 ps, late).
+
+Cells
+~~~~~
+
+The change order resized five cells and added, moved or removed none
+(``build/imphal_cfi_1200_eco/reports/eco_touched.txt``). Each is an
+``INVx1`` that feeds an egress output buffer and was swapped from RVT to LVT
+in the same footprint. The netlists of the two builds
+(``build/imphal_cfi_1200/final.v`` and ``build/imphal_cfi_1200_eco/eco.v``)
+differ in these five lines only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Run 19
+     - Run 20
+     - Port
+   * - ``_5248_``
+     - ``INVx1_ASAP7_75t_R``
+     - ``INVx1_ASAP7_75t_L``
+     - ``out_tag[0]``
+   * - ``_5250_``
+     - ``INVx1_ASAP7_75t_R``
+     - ``INVx1_ASAP7_75t_L``
+     - ``out_tag[2]``
+   * - ``_5253_``
+     - ``INVx1_ASAP7_75t_R``
+     - ``INVx1_ASAP7_75t_L``
+     - ``out_tag[5]``
+   * - ``_5254_``
+     - ``INVx1_ASAP7_75t_R``
+     - ``INVx1_ASAP7_75t_L``
+     - ``out_tag[6]``
+   * - ``_5771_``
+     - ``INVx1_ASAP7_75t_R``
+     - ``INVx1_ASAP7_75t_L``
+     - ``out_last``
+
+That is 5 of 93,082 cells (0.005%), against the 1,861 that the change order
+allows. ``scripts/slvt_share.py`` on ``build/imphal_cfi_1200_eco/eco.v``
+counts 40,657 RVT and 52,425 LVT cells and still no SLVT.
+
+Not checked in the change order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No chip-level flow has read run 20's views, and no flat timing of a top with
+them has been run. The figures above come from the views and the build's
+reports, not from run 20's sign-off run. The models use the same typical-only
+SRAM views as the grade's, so any arc through an SRAM is an estimate.

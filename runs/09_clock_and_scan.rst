@@ -222,6 +222,19 @@ signoff/imphal_cfi_eco.toml`` with ``--record`` ended in ``SIGNOFF PASS``:
 Every other figure of run 18 equals run 17's to the digits above, with the
 egress wires 5,896 um longer (529,575 um).
 
+Later, with release 1.2, the change-order check came to time one corner a
+session and to compare pins and SRAMs as well, and the floorplan check came
+to run on change orders (``runs/13_grade_eco.rst``). On run 18, rebuilt byte
+for byte with those scripts, ``make eco-check`` reads the worst egress
+setup at SS as +31.5 ps (``out_tag[6]``) and the worst port hold at FF as
++25.6 ps (``in_tag[3]``), against +44.6 and +24.9 ps in the table that
+``eco/eco.tcl`` writes with both corners loaded (``reports/eco_ports.tsv``),
+and finds the 139 egress pins 833 tracks east in order and the 20
+SRAMs and every other pin in place. ``make eco-floorplan`` passes 14 of 14
+with the egress group 21.08 um from the north-east corner, against the
+change order's 10 um bound, and its selftest fails the group moved on to
+5 um from the corner.
+
 Not checked
 -----------
 

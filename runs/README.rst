@@ -56,7 +56,12 @@ Records
   ``hold_buffers_run19.txt``
 * ``12_release.rst``: release 1.1, ``make signoff`` from a clean clone of the
   three revisions, GDS checksums with fixed header dates
+* ``13_grade_eco.rst``: the change order on the 1.2 GHz grade, run 20, timed
+  by both timers before repair, its repair and sign-off, and the depth of the
+  grade's clock tree against run 17
+* ``14_release.rst``: release 1.2, ``make signoff`` from a clean clone of the
+  four revisions with the release bars
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the
-base revision (run 17), the change-order revision (run 18) and the 1.2 GHz
-grade (run 19).
+base revision (run 17), the change-order revision (run 18), the 1.2 GHz
+grade (run 19) and the change order on the grade (run 20).

@@ -24,3 +24,4 @@ run,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,slvt_pct,recor
 18,3,eco,21.6,0.0,10.5,-,0,12734.0,85615,0.0,09_clock_and_scan.rst
 19,3,route,10.4,0.0,12.0,0,0,13625.5,93082,0.0,
 19,3,final,14.0,0.0,12.0,-,-,13625.5,93082,0.0,11_speed_grade.rst
+20,3,eco,3.9,0.0,12.0,-,0,13625.5,93082,0.0,13_grade_eco.rst

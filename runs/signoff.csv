@@ -31,6 +31,23 @@ imphal_cfi_1200,setup_slack_ns,0.020344
 imphal_cfi_1200,synth_cells,86308
 imphal_cfi_1200,timed_endpoints,50318
 imphal_cfi_1200,wire_length_um,543562
+imphal_cfi_1200_eco,bench_gate_cycles,613
+imphal_cfi_1200_eco,bench_lanes,3
+imphal_cfi_1200_eco,cell_area_um2,13625.5
+imphal_cfi_1200_eco,core_area_um2,29392.8
+imphal_cfi_1200_eco,die_area_um2,30184.2
+imphal_cfi_1200_eco,eco_touched_pct,0.00537161
+imphal_cfi_1200_eco,excepted_endpoints,3436
+imphal_cfi_1200_eco,exceptions,20
+imphal_cfi_1200_eco,gate_interval_product,1836
+imphal_cfi_1200_eco,hold_slack_ns,0.011003
+imphal_cfi_1200_eco,max_delays_ns,0.833
+imphal_cfi_1200_eco,period_ns,0.833
+imphal_cfi_1200_eco,power_mw,139.258
+imphal_cfi_1200_eco,setup_slack_ns,0.020344
+imphal_cfi_1200_eco,synth_cells,86308
+imphal_cfi_1200_eco,timed_endpoints,50318
+imphal_cfi_1200_eco,wire_length_um,549488
 imphal_cfi_eco,bench_gate_cycles,613
 imphal_cfi_eco,bench_lanes,3
 imphal_cfi_eco,cell_area_um2,12734

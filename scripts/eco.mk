@@ -127,6 +127,16 @@ eco-scan-shift: $(ECO)/eco.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO)/eco.v SCAN_CHAINS=$(ECO_BASE)/scan_chains.tsv \
 	  SCAN_OUT=$(ECO)/scan
 
+# Picture of the change order's layout, and its copy for the documents
+# (doc/images/layout_eco.png, or layout_1200_eco.png for the grade)
+.PHONY: eco-picture
+$(ECO)/images/eco.png: $(ECO)/eco.def flow/picture.tcl flow/density.py
+	FLOW_BUILD=$(ECO) PICTURE_STAGE=eco $(VIEWER_RUN) flow/picture.tcl > $(ECO)/logs/picture_eco.log 2>&1
+	python3 flow/density.py $(ECO)/images/eco_density.csv $(ECO)/images/eco_density.png
+
+eco-picture: $(ECO)/images/eco.png
+	convert $< -resize 800x -colors 128 doc/images/layout$(subst build/$(DESIGN),,$(ECO)).png
+
 # Port timing at both corners on the sign-off command's own extraction, and the whole run
 ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D base=$(ECO_BASE) -D eco=$(ECO)
 
