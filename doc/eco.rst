@@ -215,7 +215,9 @@ at an output (``doc/constraints.rst``, Port budgets), read -16.8 ps on
 Ingress kept its slack (+35.1 ps in sign-off, +27.6 ps in the router). The
 five failing ports are one path class: the register, an RVT ``INVx1``
 beside it, the RVT ``BUFx2`` port buffer under the old pin, and 40 um of new
-M6 wire from that buffer to the new pin, with a 9% detour. The wire is on a
+M6 wire from that buffer to the new pin, with a 9% detour. The register of
+``out_tag[2]`` sits 64 um west and 15 um south of its new pin, against 24 um
+west of the old one. The wire is on a
 good layer and nearly straight, so the cost is drive.
 
 The script's repair swaps threshold voltages and adds buffers, which both
