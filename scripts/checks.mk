@@ -62,11 +62,13 @@ ci-scan-shift: $(LAST_NETLIST)
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-# Every level to GDS for the four revisions, their whole sign-off runs side
-# by side, then the project's own checks. Under make signoff each whole run
-# applies the release bars, so an item of signoff/pending fails it.
+# Every level to GDS for the four revisions, their whole sign-off runs two
+# side by side, then the project's own checks. Four at once ran out of the
+# machine's 47 GB, since a run of a change order holds two layouts in memory
+# for its frozen check. Under make signoff each whole run applies the release
+# bars, so an item of signoff/pending fails it.
 SIGNOFF_STEPS ?= grade-build grade-eco-build \
-                 signoff-whole+eco-signoff-whole+grade-signoff-whole+grade-eco-signoff-whole \
+                 signoff-whole+eco-signoff-whole grade-signoff-whole+grade-eco-signoff-whole \
                  xreset scan-shift signoff-floorplan signoff-slvt \
                  clock-report clock-report-selftest hold-table hold-table-selftest \
                  eco-check eco-check-selftest eco-equivalence eco-floorplan eco-floorplan-selftest \
