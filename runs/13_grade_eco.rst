@@ -10,8 +10,8 @@ delay 450 ps, egress output delay 495 ps, the clock tree frozen, and at most
 grade-eco-build`` runs the base's change-order script (``eco/eco.tcl``) on a
 copy of ``build/imphal_cfi_1200`` in ``build/imphal_cfi_1200_eco``, with the
 grade's configuration (``signoff/imphal_cfi_1200_eco.toml``) and views folder
-(``views/1200_eco``). The only thing that the grade adds is that the
-script's port repair now has something to do.
+(``views/1200_eco``). No stage was added for the grade: the script's own
+port repair, which the base never needed, closed it.
 
 .. image:: ../doc/images/layout_1200_eco.png
    :alt: Routed layout of the change order on the 1.2 GHz grade, run 20
@@ -49,8 +49,8 @@ eco-budgets``). On three layouts the worst egress port at SS reads:
      - -16.8 ps (``out_tag[2]``)
      - +24.8 ps (``out_tag[2]``)
 
-One corner a session moves the router's figure by a few picoseconds at
-most, and the gap to sign-off stays at 40 to 43 ps. The reason is not the
+One corner a session moved the router's figure by 13 ps on run 18 and by
+less than 1 ps on the grade, and the gap to sign-off stays at 41 to 43 ps. The reason is not the
 choice of reference register. On the moved grade the router's register lies
 at a mean arrival of 361.7 ps and sign-off's at 361.9 ps. It is what each
 timer takes from that register. Sign-off compares the port path with the
@@ -99,7 +99,7 @@ same way (``-D eco=`` a folder that links its ``final.def`` and
      - 0 / 0
      - 0 / 0
 
-Ingress keeps its pins and, as the plan expected, lost nothing. Sign-off's
+Ingress keeps its pins and, as the plan expected, lost less than 1 ps. Sign-off's
 slack check passed on the moved and unrepaired layout (setup +20.3 ps at SS,
 set by the core, hold +11.0 ps at FF), so in sign-off's terms the grade
 needs no repair at all. The router's check failed on five ports:
@@ -257,8 +257,11 @@ On run 18 the same check now reads +31.5 ps for the worst egress port at SS
 (``out_tag[6]``) and +25.6 ps for the worst hold at FF (``in_tag[3]``),
 against +44.6 ps and +24.9 ps in its two-corner table. Its floorplan check
 passes with the change order's bound (21.08 um from the corner), which it had
-never run before. A rebuild of run 18 with the changed scripts gave the same
-``eco.def``, ``eco.v``, ``eco.spef``, ``eco.gds`` and views byte for byte.
+never run before. Building run 20 left run 18 alone: afterwards
+``build/imphal_cfi_eco/eco.gds`` still had release 1.1's SHA-256
+(``7f212086...``) and ``views/eco`` had no change in git. A rebuild of run 18
+with the changed scripts then gave the same ``eco.def``, ``eco.v``,
+``eco.spef``, ``eco.gds`` and views byte for byte.
 
 Before and after
 ----------------
