@@ -89,6 +89,10 @@ under ``build/*/views`` equal the committed ``views/base``, ``views/eco``,
 What was not checked
 --------------------
 
-The DRC check draws 65 of each die's 325 windows with its default seed; no
-further draw of the four layouts ran in this release run. The memory peak of
+The DRC check draws 65 of each die's 325 windows with its default seed.
+After the release run, ``signoff run signoff/imphal_cfi_1200_eco.toml --only
+drc --seed 2 -j 2`` drew another 65 windows of run 20's rebuilt layout and
+passed (``PASS drc 3 of 3 items passed, 1010 s``), so 65 to 130 of run 20's
+325 windows have been drawn, depending on overlap; the rest were not. No
+further draw ran on the other three layouts. The memory peak of
 the two side-by-side pairs was 37.4 GB (``free`` every 30 s), against 48 GB.
