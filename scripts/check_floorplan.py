@@ -36,6 +36,11 @@ LATCH = re.compile(r"^(DHL|DLL)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV|CLKBUF)")
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|ENDCAP)")
+TIE_LOW = re.compile(r"^TIELO")
+
+# Spare cells, by instance name
+SPARE = re.compile(r"^spare_")
+SPARE_CLUSTER = re.compile(r"^(spare_c\d{2,})_")
 
 
 def north_order():
@@ -110,11 +115,28 @@ def area_um2(block, inst):
     return um(block, master.getWidth()) * um(block, master.getHeight())
 
 
+def is_spare(inst):
+    return SPARE.match(inst.getName()) is not None
+
+
 def utilization_pct(block):
+    """Share of the core under cells and macros, and the part of it that spare cells take."""
     core = block.getCoreArea()
     core_area = um(block, core.dx()) * um(block, core.dy())
-    used = sum(area_um2(block, inst) for inst in block.getInsts() if not PHYSICAL.match(master_name(inst)))
-    return 100.0 * used / core_area
+    used = 0.0
+    spare = 0.0
+    for inst in block.getInsts():
+        if PHYSICAL.match(master_name(inst)):
+            continue
+        area = area_um2(block, inst)
+        used += area
+        if is_spare(inst):
+            spare += area
+    return 100.0 * used / core_area, 100.0 * spare / core_area
+
+
+def spare_share(spare_pct):
+    return f", spare cells included ({spare_pct:.1f}% of the core)" if spare_pct else ""
 
 
 def check_utilization(block, report, settings, floorplan):
@@ -126,11 +148,12 @@ def check_utilization(block, report, settings, floorplan):
     if floorplan is None:
         report.item("utilization", False, "no floorplan DEF given, so the starting utilization is unknown")
     else:
-        start = utilization_pct(floorplan)
+        start, spare = utilization_pct(floorplan)
         report.item("utilization", abs(start - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                    f"{start:.1f}% of the core at the floorplan, cells with scan flops and macros "
+                    f"{start:.1f}% of the core at the floorplan, cells with scan flops and macros{spare_share(spare)} "
                     f"(target {START_UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g})")
-    print(f"note: {utilization_pct(block):.1f}% of the core in this layout, after repair and buffering")
+    used, spare = utilization_pct(block)
+    print(f"note: {used:.1f}% of the core in this layout, after repair and buffering{spare_share(spare)}")
 
 
 def rect(box):
@@ -326,7 +349,8 @@ def chain_successors(net):
 
 
 def check_scan(block, report):
-    flops = [inst for inst in block.getInsts() if FLOP.match(master_name(inst))]
+    # Spare flops stay off the chains by design, so they are counted apart
+    flops = [inst for inst in block.getInsts() if FLOP.match(master_name(inst)) and not is_spare(inst)]
     plain = [inst.getName() for inst in flops if not SCAN_FLOP.match(master_name(inst))]
     latches = [inst.getName() for inst in block.getInsts() if LATCH.match(master_name(inst))]
     report.item("scan_flops", bool(flops) and not plain and not latches,
@@ -396,6 +420,67 @@ def check_scan(block, report):
     report.item("scan_coverage", bool(flops) and not stranded,
                 f"{len(flops) - len(stranded)} of {len(flops)} flops on a chain"
                 f"{'; off chain: ' + ', '.join(stranded[:4]) if stranded else ''}")
+    check_spares(block, report, on_chain, clocks)
+
+
+def tie_driver(net):
+    """The tie-low cell that drives a net, or None."""
+    driver = driver_of(net) if net is not None else None
+    if isinstance(driver, odb.dbITerm) and TIE_LOW.match(master_name(driver.getInst())):
+        return driver.getInst()
+    return None
+
+
+def check_spares(block, report, on_chain, clocks):
+    spares = [inst for inst in block.getInsts() if is_spare(inst)]
+    if not spares:
+        report.item("spare_flops", True, "no spare cells in this layout")
+        return
+
+    clusters = {}
+    loose = []
+    faults = []
+    for inst in spares:
+        cluster = SPARE_CLUSTER.match(inst.getName())
+        flop = FLOP.match(master_name(inst)) is not None
+        if cluster:
+            members = clusters.setdefault(cluster.group(1), [])
+            if flop:
+                members.append(inst)
+        elif flop:
+            loose.append(inst.getName())
+    if not clusters:
+        faults.append("no spare cluster")
+    if loose:
+        faults.append(f"outside a cluster: {', '.join(loose[:3])}")
+    counts = [f"{name} has {len(members)}" for name, members in sorted(clusters.items()) if len(members) != 1]
+    if counts:
+        faults.append(f"not one flop a cluster: {', '.join(counts[:3])}")
+
+    chained = []
+    clocked = []
+    spare_flops = [inst for inst in spares if FLOP.match(master_name(inst))]
+    for inst in spare_flops:
+        name = inst.getName()
+        scan_in = inst.findITerm("SI")
+        output = inst.findITerm("QN") or inst.findITerm("Q")
+        if name in on_chain:
+            chained.append(f"{name} on a chain")
+        elif scan_in is not None and tie_driver(scan_in.getNet()) is None:
+            chained.append(f"{name} SI on {scan_in.getNet().getName() if scan_in.getNet() else 'no net'}")
+        elif output is not None and output.getNet() is not None and chain_successors(output.getNet()):
+            chained.append(f"{name} drives a scan input")
+        clock = inst.findITerm("CLK")
+        clock_net = clock.getNet() if clock is not None else None
+        if tie_driver(clock_net) is None:
+            root = clock_root(clock_net, clocks) if clock_net is not None else "unconnected"
+            clocked.append(f"{name} clocked by {root}")
+    faults += chained[:3] + clocked[:3]
+
+    report.item("spare_flops", not faults,
+                f"{len(spares)} spare cells in {len(clusters)} clusters, {len(spare_flops)} spare flops, "
+                f"{len(chained)} of them on a chain, {len(clocked)} with a clock other than a tie-low net; "
+                f"{'; '.join(faults) or 'one flop a cluster'}")
 
 
 def check_routing_layers(block, report, settings):
