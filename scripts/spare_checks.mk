@@ -1,0 +1,15 @@
+# Floorplan and scan check of the spare-cell revision, and its selftest
+
+SPARE_BUILD         ?= build/$(DESIGN)_spare
+SPARE_DEF           ?= $(SPARE_BUILD)/final.def
+SPARE_FLOORPLAN_DEF ?= $(SPARE_BUILD)/floorplan.def
+SPARE_SELFTEST      ?= $(SPARE_BUILD)/floorplan_selftest
+
+.PHONY: spare-floorplan spare-floorplan-selftest
+spare-floorplan: $(SPARE_DEF) $(SPARE_FLOORPLAN_DEF)
+	$(MAKE) --no-print-directory check-floorplan LAST_DEF=$(SPARE_DEF) FLOORPLAN_DEF=$(SPARE_FLOORPLAN_DEF)
+
+# Damaged copies, one with a spare flop on a chain and one with a clocked spare flop
+spare-floorplan-selftest: $(SPARE_DEF) $(SPARE_FLOORPLAN_DEF)
+	SPARE_DEF=$(SPARE_DEF) FLOORPLAN_DEF=$(SPARE_FLOORPLAN_DEF) TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(CHECK_LEFS)" \
+	WORK=$(SPARE_SELFTEST) scripts/selftest_spares.sh
