@@ -53,7 +53,7 @@ endef
 FLOORPLAN_TCL := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 
 $(eval $(call layout_stage,floorplan,$(FLOORPLAN_TCL),floorplan macros pins pdn taps place,synth.v))
-$(eval $(call layout_stage,place_global,flow/place_global.tcl flow/scan_stitch.tcl,place scan route,floorplan.odb))
+$(eval $(call layout_stage,place_global,flow/place_global.tcl flow/scan_stitch.tcl flow/spares.tcl,place scan route spares,floorplan.odb))
 $(eval $(call layout_stage,place_repair,flow/place_repair.tcl,place,place_global.odb))
 $(eval $(call layout_stage,place,flow/place_detail.tcl flow/report_timing.tcl,place,place_repair.odb))
 $(eval $(call layout_stage,cts,flow/cts.tcl flow/scan_stitch.tcl flow/report_timing.tcl,cts place scan,place.odb))

@@ -12,6 +12,14 @@ ifneq ($(GRADE),)
 BUILD       := build/$(DESIGN)_$(GRADE)
 include flow/grade_$(GRADE).mk
 endif
+
+# Spare-cell revision: SPARES=1 builds the base with spare cells in a folder
+# of its own, with what differs set in flow/spares.mk
+SPARES      ?=
+ifneq ($(SPARES),)
+BUILD       := build/$(DESIGN)_spare
+include flow/spares.mk
+endif
 PLATFORM    ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR     := $(PLATFORM)/lib/NLDM
 LEF_DIR     := $(PLATFORM)/lef

@@ -14,6 +14,11 @@ source flow/scan_stitch.tcl
 # Placement again with the chains in, now weighted by timing
 global_placement -timing_driven -density $place(density)
 
+# Spare cells of the spare-cell revision, legalized with the rest
+if {[info exists ::env(FLOW_SPARES)]} {
+  source flow/spares.tcl
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -75,8 +75,9 @@ proc source_of {net} {
 # Sort the scan flops by clock
 array set chain_flops {}
 set flops {}
+# Spare flops (spare_*) stay off the chains: their clock is tied low.
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }
@@ -305,12 +306,13 @@ foreach entry $chains {
   }
 }
 
-# Buffers that drove only scan inputs before a re-stitch
+# Buffers that drove only scan inputs before a re-stitch. Spare buffers,
+# whose outputs are open by design, stay.
 set removed 1
 while {$removed > 0} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
@@ -324,7 +326,7 @@ while {$removed > 0} {
 
 # Tie cells left without loads
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set loads 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -76,6 +76,15 @@ set scan(clock_ports)         {clk ring_clk}
 set place(density)            0.68
 set place(setup_margin)       0
 
+# Spare cells, in the spare-cell revision only: a cluster in each tile of
+# about 20 um, so that any gate has spares within about 15 um
+set spares(pitch)             20
+set spares(macro_clearance)   2.16
+set spares(flavour)           _ASAP7_75t_R
+set spares(tie)               TIELOx1
+set spares(flop)              SDFHx1
+set spares(gates)             {inv1 INVx1 inv4 INVx4 buf2 BUFx2 buf4 BUFx4 nand2 NAND2x1 nor2 NOR2x1 and2 AND2x2 or2 OR2x2 nand4 NAND4xp75 nor4 NOR4xp75 aoi21 AOI21x1 oai21 OAI21x1 aoi22 AOI22x1 ao22 AO22x1 xor2 XOR2x1}
+
 # Clock tree
 set cts(buffers)              {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts(root_buffer)          BUFx12_ASAP7_75t_L
