@@ -265,7 +265,8 @@ write.
    * - ``0x00``
      - ``ID``
      - read
-     - ``0x43464901`` (the letters CFI and version 1)
+     - ``0x43464901`` (the letters CFI and version 1), ``0x43464902`` in
+       the metal revision
    * - ``0x01``
      - ``STATUS``
      - read
@@ -290,7 +291,8 @@ write.
    * - ``0x06``
      - ``TILES_DROPPED``
      - read
-     - bits 15:0 misframed tiles dropped at the ingress
+     - bits 15:0 misframed tiles dropped at the ingress, held at 65,535
+       in the metal revision
    * - ``0x07``
      - ``GATES_SENT``
      - read
@@ -309,7 +311,33 @@ to ``0xFF``) read as 0. Whitening entry 4 *r* + *t* is C[r][t]. The
 configuration registers are ``SHIFT``, ``LANE``, ``COEF`` and ``WINDOW``.
 Only they set the written flag (``STATUS`` bit 1), and the core uses them only
 after a commit. The counters count from 0 after a core reset and wrap at
-65536.
+65536, except ``TILES_DROPPED`` in the metal revision.
+
+The metal revision is the base design changed in metal layers alone, and two
+rows of the register map differ from the base revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Register
+     - Base revision
+     - Metal revision
+   * - ``ID``
+     - ``0x43464901``
+     - ``0x43464902``
+   * - ``TILES_DROPPED``
+     - wraps from 65,535 to 0
+     - stops at 65,535 until the next core reset
+
+The new ``ID`` lets software tell the revisions apart. An error counter that
+wraps reads as a small count after a long fault, so ``TILES_DROPPED`` now
+stops. ``TILES_ACCEPTED`` and ``GATES_SENT`` still wrap in both revisions,
+because software takes their differences modulo 65536. The drop counter is
+kept in the core on ``clk``, and only its copy crosses to the ring in the
+status transfer. Resets therefore act on it as in the base revision: a core
+reset restarts it from 0, and a ring reset clears the ring's copy until the
+next status transfer.
 
 .. list-table:: Reset values of the configuration registers
    :header-rows: 1
