@@ -65,3 +65,19 @@ imphal_cfi_eco,setup_slack_ns,0.02806
 imphal_cfi_eco,synth_cells,80861
 imphal_cfi_eco,timed_endpoints,50318
 imphal_cfi_eco,wire_length_um,529575
+imphal_cfi_spare,bench_gate_cycles,613
+imphal_cfi_spare,bench_lanes,3
+imphal_cfi_spare,cell_area_um2,12858.4
+imphal_cfi_spare,core_area_um2,29392.8
+imphal_cfi_spare,die_area_um2,30184.2
+imphal_cfi_spare,excepted_endpoints,3436
+imphal_cfi_spare,exceptions,20
+imphal_cfi_spare,gate_interval_product,1836
+imphal_cfi_spare,hold_slack_ns,0.008969
+imphal_cfi_spare,max_delays_ns,0.9
+imphal_cfi_spare,period_ns,0.9
+imphal_cfi_spare,power_mw,127.07
+imphal_cfi_spare,setup_slack_ns,0.017354
+imphal_cfi_spare,synth_cells,80861
+imphal_cfi_spare,timed_endpoints,50318
+imphal_cfi_spare,wire_length_um,521795
