@@ -161,6 +161,9 @@ clean-flow:
 # Targets of other parts of the project
 -include scripts/checks.mk
 -include scripts/eco.mk
+-include scripts/spare_checks.mk
+-include scripts/metal_source.mk
+-include scripts/metal.mk
 -include tools/bench.mk
 -include tools/scan.mk
 

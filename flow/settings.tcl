@@ -102,6 +102,9 @@ set route(antenna_iterations) 5
 set route(setup_margin)       0
 set route(hold_margin)        5
 
+# Metal-only change: new wiring stays on M2 to M4
+set metal(route_layers)       M2-M4
+
 # Final
 set final(m8_resistance)      8.4e-3
 set final(m9_resistance)      8.9e-3

@@ -1,0 +1,350 @@
+# Metal-only change on the routed spare-cell revision: the saturating
+# TILES_DROPPED counter and the ID version, each rebuilt from the nearest
+# spare gates. No cell is added, removed, moved or resized; only connections
+# change. The changed nets lose their wiring here and are routed by route.tcl.
+
+source flow/setup.tcl
+read_db $build/start.odb
+set block [ord::get_db_block]
+
+# Netlist queries
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc master_of {iterm} {
+  return [[[$iterm getInst] getMaster] getName]
+}
+
+# A register by its RTL name; synthesis appends its kind after a dollar sign
+proc register {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$name\$" [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "metal: [llength $found] registers named $name"
+  }
+  return [lindex $found 0]
+}
+
+proc qn_net {name} {
+  return [[[register $name] findITerm QN] getNet]
+}
+
+# A net of the same value as net, past buffers
+proc buffered {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [master_of $iterm]]} {
+      return [buffered [[[$iterm getInst] findITerm Y] getNet]]
+    }
+  }
+  return $net
+}
+
+# The complement of a net that the netlist already has, through buffers on
+# either side; empty if there is none
+proc inverted {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [master_of $iterm]
+    if {[string match INV* $master]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+    if {[string match BUF* $master]} {
+      set found [inverted [[[$iterm getInst] findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# Net behind buffers and inverter pairs
+proc source_net {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return $net
+  }
+  set master [master_of $driver]
+  if {[string match BUF* $master]} {
+    return [source_net [[[$driver getInst] findITerm A] getNet]]
+  }
+  return $net
+}
+
+proc is_register {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# Registers whose D input a net reaches through logic, or "many" past a limit
+proc reached_registers {net {limit 400}} {
+  set found {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen $current]} continue
+    dict set seen $current 1
+    if {[dict size $seen] > $limit} {
+      return many
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] ne "D"} {
+          return many
+        }
+        lappend found [$inst getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Spare gates: the nearest free one of a kind
+set used_spares {}
+set changed_nets [dict create]
+set report {}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroid {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+proc mark_changed {net} {
+  dict set ::changed_nets [$net getName] 1
+}
+
+# Take a spare of this kind, put its inputs on the given nets and its output
+# on a new net of the given name
+proc use_spare {kind pins output_name place} {
+  global used_spares report
+  lassign $place place_x place_y
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_c*_$kind [$inst getName]]} continue
+    if {[lsearch -exact $used_spares [$inst getName]] >= 0} continue
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $place_x) + abs($y - $place_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "metal: no free spare $kind"
+  }
+  lappend used_spares [$best getName]
+  $best setDoNotTouch 0
+
+  foreach {pin net} $pins {
+    set iterm [$best findITerm $pin]
+    set tie [$iterm getNet]
+    $tie setDoNotTouch 0
+    mark_changed $tie
+    $iterm disconnect
+    $iterm connect $net
+    $tie setDoNotTouch 1
+    mark_changed $net
+  }
+  set output [odb::dbNet_create [ord::get_db_block] $output_name]
+  [$best findITerm Y] connect $output
+  mark_changed $output
+  $best setDoNotTouch 1
+
+  lassign [centre $best] x y
+  lappend report [format "%-22s %-26s %-24s %8.2f %8.2f %6.1f" $output_name [$best getName] \
+    [[$best getMaster] getName] [dbu_to_um $x] [dbu_to_um $y] [dbu_to_um $best_distance]]
+  return $output
+}
+
+# Move every load of one net to another
+proc move_loads {from to} {
+  foreach iterm [$from getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $to
+  }
+  mark_changed $from
+  mark_changed $to
+}
+
+# TILES_DROPPED holds at 65,535. The counter's enable EN (a drop or the
+# reset) is the one net shared by all sixteen bits that reaches no other
+# register. It becomes EN and not full, or the reset, so that the reset
+# still clears a full counter.
+set counter {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend counter [register "u_sequencer.tiles_dropped\[$bit\]"]
+}
+set counter_names [lsort [lmap inst $counter {$inst getName}]]
+
+set common ""
+foreach inst $counter {
+  set sources {}
+  set root [[driver_of [[$inst findITerm D] getNet]] getInst]
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [source_net [$iterm getNet]]
+      # Through an inverter pair to the enable's own net
+      set driver [driver_of $net]
+      if {$driver ne "" && [string match INV* [master_of $driver]]} {
+        set before [source_net [[[$driver getInst] findITerm A] getNet]]
+        set driver2 [driver_of $before]
+        if {$driver2 ne "" && [string match INV* [master_of $driver2]]} {
+          set net [source_net [[[$driver2 getInst] findITerm A] getNet]]
+        } else {
+          set net $before
+        }
+      }
+      lappend sources [$net getName]
+    }
+  }
+  set sources [lsort -unique $sources]
+  if {$common eq ""} {
+    set common $sources
+  } else {
+    set common [lmap name $common {expr {[lsearch -exact $sources $name] >= 0 ? $name : [continue]}}]
+  }
+}
+set enable ""
+foreach name $common {
+  set net [$block findNet $name]
+  if {[reached_registers $net] eq $counter_names} {
+    lappend enable $net
+  }
+}
+if {[llength $enable] != 1} {
+  error "metal: [llength $enable] candidates for the counter's enable among {$common}"
+}
+puts "metal: counter enable [$enable getName], driven by [master_of [driver_of $enable]]"
+
+# Full is every bit set. The incrementer's own carry is a ripple that
+# arrives late in the cycle, so full is built in parallel: a NOR4 on the QN
+# outputs of each group of four bits, and a NAND4 on the four groups.
+set core_reset [inverted [qn_net {u_core_reset.rst}]]
+if {$core_reset eq ""} {
+  error "metal: no true output of the core reset"
+}
+
+set groups {}
+for {set group 0} {$group < 4} {incr group} {
+  set flops [lrange $counter [expr {4 * $group}] [expr {4 * $group + 3}]]
+  set group_pins {}
+  foreach pin {A B C D} flop $flops {
+    lappend group_pins $pin [[$flop findITerm QN] getNet]
+  }
+  lappend groups [use_spare nor4 $group_pins metal_dropped_full_$group [centroid $flops]]
+}
+set not_full [use_spare nand4 [list A [lindex $groups 0] B [lindex $groups 1] \
+  C [lindex $groups 2] D [lindex $groups 3]] metal_dropped_not_full [centroid $counter]]
+
+# The AO22 goes next to the loads of the enable that it now drives
+set old_loads [lmap iterm [$enable getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set new_enable [use_spare ao22 [list A1 $enable A2 $not_full B1 $core_reset B2 $core_reset] \
+  metal_dropped_enable [centroid [lmap iterm $old_loads {$iterm getInst}]]]
+foreach iterm $old_loads {
+  $iterm disconnect
+  $iterm connect $new_enable
+}
+
+# ID reads version 2: bits 1:0 of the outgoing byte change from 01 to 10
+# when the byte carries the low byte of a read of address 0. That is
+# position 3 of a read frame, with the ring out of reset.
+set ring_out0 [register {u_ring.ring_out_data[0]}]
+set ring_out1 [register {u_ring.ring_out_data[1]}]
+set address {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend address [qn_net "u_ring.address\[$bit\]"]
+}
+set position_qn {}
+for {set bit 0} {$bit < 3} {incr bit} {
+  lappend position_qn [qn_net "u_ring.position\[$bit\]"]
+}
+set is_read [inverted [qn_net {u_ring.is_read}]]
+set position0 [inverted [lindex $position_qn 0]]
+set position1 [inverted [lindex $position_qn 1]]
+foreach {what net} [list is_read $is_read position0 $position0 position1 $position1] {
+  if {$net eq ""} {
+    error "metal: no true output of $what"
+  }
+}
+set ring_reset_n [qn_net {u_ring_reset.rst}]
+set frame [buffered [[$block findBTerm ring_in_frame] getNet]]
+
+set near [centroid [list $ring_out0 $ring_out1]]
+set address_low_n [use_spare nand4 [list A [lindex $address 0] B [lindex $address 1] \
+  C [lindex $address 2] D [lindex $address 3]] metal_id_address_low_n $near]
+set address_high_n [use_spare nand4 [list A [lindex $address 4] B [lindex $address 5] \
+  C [lindex $address 6] D [lindex $address 7]] metal_id_address_high_n $near]
+set read_n [use_spare nand4 [list A $is_read B [lindex $position_qn 2] C $frame D $ring_reset_n] \
+  metal_id_read_n $near]
+set position_n [use_spare nand2 [list A $position0 B $position1] metal_id_position_n $near]
+set select [use_spare nor4 [list A $address_low_n B $address_high_n C $read_n D $position_n] \
+  metal_id_select $near]
+set select_n [use_spare inv1 [list A $select] metal_id_select_n $near]
+
+set old0 [[$ring_out0 findITerm D] getNet]
+set old1 [[$ring_out1 findITerm D] getNet]
+set bit0 [use_spare and2 [list A $old0 B $select_n] metal_id_bit0 $near]
+set bit1 [use_spare or2 [list A $old1 B $select] metal_id_bit1 $near]
+foreach {flop net old} [list $ring_out0 $bit0 $old0 $ring_out1 $bit1 $old1] {
+  set d [$flop findITerm D]
+  $d disconnect
+  $d connect $net
+  mark_changed $old
+}
+
+# The changed nets lose their wiring; everything else keeps it
+set names [lsort [dict keys $changed_nets]]
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "metal: changed net $name is gone"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set fh [open $build/changed_nets.txt w]
+puts $fh [join $names \n]
+close $fh
+set fh [open $reports/metal_spares.txt w]
+puts $fh [format "%-22s %-26s %-24s %8s %8s %6s" net spare cell x_um y_um from_um]
+puts $fh [join $report \n]
+close $fh
+puts [join $report \n]
+puts "metal: [llength $used_spares] spares used, [llength $names] nets to route"
+
+write_db $build/patched.odb
+write_def $build/patched.def
+write_verilog -remove_cells $final(physical_cells) $build/metal.v
