@@ -42,6 +42,8 @@ foreach clock {clk ring_clk} {
   foreach pin [get_pins -hierarchical */CLK] {
     set cell [get_cells -of_objects $pin]
     if {![string match SDFH* [get_property $cell ref_name]]} continue
+    # Spare flops have their clock tied low
+    if {[string match spare_* [get_property $cell full_name]]} continue
     set clocks [get_property $pin clocks]
     if {[lsearch -exact [get_property $clocks full_name] $clock] < 0} continue
     lappend arrivals [arrival_ps $pin]
