@@ -456,3 +456,71 @@ The bench checks function at the ports. It does not cover:
 * the result timing of tiles that share the slice, and the delay from beat
   511 to the first bin, which depends on the phase of the engine's frame.
   Only the watchdog of each run bounds them.
+
+Metal-only change
+-----------------
+
+The metal revision changes two rows of the register map (``interface.rst``,
+Registers): ``ID`` reads ``0x43464902``, and ``TILES_DROPPED`` stops at 65,535
+instead of wrapping. The frozen RTL and the bench stay as they are. The
+changes are the patches ``eco/metal/rtl.patch`` and ``eco/metal/bench.patch``,
+which ``make metal-source`` applies to a copy of ``rtl``, ``tb``, ``model``,
+``models`` and ``tests/cases`` in ``build/imphal_cfi_metal/src``. It also
+writes that copy's ``design.json``, which sign-off's metal configuration reads.
+The model computes no register values, so it needs no change, and the test
+vectors are the same.
+
+The patched bench differs from the bench above in three places:
+
+* ``ID`` must read ``0x43464902`` wherever it is read (``single`` and
+  ``ring_reset``).
+* Where the counters are read, the expected ``TILES_DROPPED`` is the bench's
+  count of misframed tiles held at 65,535. ``TILES_ACCEPTED`` and
+  ``GATES_SENT`` are still expected modulo 65536.
+* ``malformed`` goes on after its counter check. With a beat offered in every
+  cycle it sends 65,535 one-beat tiles with ``in_last`` on their first beat,
+  which the slice drops at one a cycle, and then a good ``weather`` tile. The
+  drop count is then 65,540, so the register must read 65,535, and the good
+  tile must come out and be counted. The run grows from 19,200 to 89,700
+  cycles, the longest of the twelve, and its watchdog from 50,000 to 120,000.
+
+The check went into ``malformed`` because sign-off takes twelve runs at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Command
+     - Result
+   * - ``make metal-bench``
+     - 12 of 12 pass in 3.24 s, ``malformed`` 0.59 s
+   * - ``make -f tools/bench.mk verilator`` (frozen bench and RTL, for
+       comparison)
+     - 12 of 12 pass in 2.94 s, ``malformed`` 0.14 s
+   * - ``make metal-bench-selftest`` (patched bench on the frozen RTL)
+     - ``single``, ``malformed`` and ``ring_reset`` fail, the other nine pass
+   * - ``make metal-xreset``
+     - both runs pass (0.3 s and 0.2 s)
+   * - ``signoff run signoff/imphal_cfi_metal.toml --only
+       lock,design,bench,mutants,coverage -j 4``
+     - all five pass. Lines 99.59%, branches 99.57%, mutants 29 of 30 and 19
+       of 20 in control logic
+
+All of these ran with the patches of commit 1653712 and the make targets of
+commit 9b8fa0c, at 900 ps, and the times are wall-clock times. The selftest
+fails as follows::
+
+   FAIL  test=single: BENCH FAIL at cycle 3199: register 00 reads 43464901 after reset, expected 43464902
+   FAIL  test=malformed: BENCH FAIL at cycle 89554: drop count at its stop: register 06 reads 00000004, expected 0000ffff
+   FAIL  test=ring_reset: BENCH FAIL at cycle 5143: identification reads 43464901 after a ring reset
+
+The two mutant survivors are the two in ``cfi_lane_fit.sv`` described above.
+No mutant of the draw fell on the changed lines. We also built a scratch copy
+of the patched RTL with the stop at ``16'hfffe``, and ``malformed`` failed on
+it with ``register 06 reads 0000fffe, expected 0000ffff``.
+
+The bench has not been run on the metal revision's netlists. There the twelve
+runs grow from 399,900 to 470,400 cycles (18%), and the gate-level runs in
+sign-off will take longer in proportion. The wrap of ``TILES_ACCEPTED`` and
+``GATES_SENT`` is still not reached, and no run resets the core while the
+drop count is at its stop.
