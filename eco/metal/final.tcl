@@ -16,3 +16,11 @@ write_sdc $build/metal.sdc
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
 write_spef $build/metal.spef
+
+# Full rule check of the spliced layout: the scratch routing saw the held
+# wiring only as fixed shapes of other nets
+drt::check_drc -output_file $reports/metal_check_drc.rpt
+set fh [open $reports/metal_check_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $fh]]
+close $fh
+puts "metal check_drc: $violations violations"

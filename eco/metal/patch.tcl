@@ -1,7 +1,8 @@
 # Metal-only change on the routed spare-cell revision: the saturating
 # TILES_DROPPED counter and the ID version, each rebuilt from the nearest
 # spare gates. No cell is added, removed, moved or resized; only connections
-# change. The changed nets lose their wiring here and are routed by route.tcl.
+# change. Nets that lost a pin lose their wiring here and are routed again by
+# route.tcl; nets that only gained a pin keep theirs and get a branch.
 
 source flow/setup.tcl
 read_db $build/start.odb
@@ -119,7 +120,6 @@ proc reached_registers {net {limit 400}} {
 
 # Spare gates: the nearest free one of a kind
 set used_spares {}
-set changed_nets [dict create]
 set report {}
 
 proc centre {inst} {
@@ -138,8 +138,15 @@ proc centroid {insts} {
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
-proc mark_changed {net} {
-  dict set ::changed_nets [$net getName] 1
+# Nets that lost a pin or are new are routed again whole; nets that only
+# gained a pin keep their wiring and get a branch to it
+set rerouted [dict create]
+set gained [dict create]
+proc mark_rerouted {net} {
+  dict set ::rerouted [$net getName] 1
+}
+proc mark_gained {net iterm} {
+  dict lappend ::gained [$net getName] [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 
 # Take a spare of this kind, put its inputs on the given nets and its output
@@ -169,32 +176,21 @@ proc use_spare {kind pins output_name place} {
     set iterm [$best findITerm $pin]
     set tie [$iterm getNet]
     $tie setDoNotTouch 0
-    mark_changed $tie
+    mark_rerouted $tie
     $iterm disconnect
     $iterm connect $net
     $tie setDoNotTouch 1
-    mark_changed $net
+    mark_gained $net $iterm
   }
   set output [odb::dbNet_create [ord::get_db_block] $output_name]
   [$best findITerm Y] connect $output
-  mark_changed $output
+  mark_rerouted $output
   $best setDoNotTouch 1
 
   lassign [centre $best] x y
   lappend report [format "%-22s %-26s %-24s %8.2f %8.2f %6.1f" $output_name [$best getName] \
     [[$best getMaster] getName] [dbu_to_um $x] [dbu_to_um $y] [dbu_to_um $best_distance]]
   return $output
-}
-
-# Move every load of one net to another
-proc move_loads {from to} {
-  foreach iterm [$from getITerms] {
-    if {![$iterm isInputSignal]} continue
-    $iterm disconnect
-    $iterm connect $to
-  }
-  mark_changed $from
-  mark_changed $to
 }
 
 # TILES_DROPPED holds at 65,535. The counter's enable EN (a drop or the
@@ -275,6 +271,7 @@ foreach iterm $old_loads {
   $iterm disconnect
   $iterm connect $new_enable
 }
+mark_rerouted $enable
 
 # ID reads version 2: bits 1:0 of the outgoing byte change from 01 to 10
 # when the byte carries the low byte of a read of address 0. That is
@@ -297,7 +294,7 @@ foreach {what net} [list is_read $is_read position0 $position0 position1 $positi
     error "metal: no true output of $what"
   }
 }
-set ring_reset_n [qn_net {u_ring_reset.rst}]
+set ring_reset_n [buffered [qn_net {u_ring_reset.rst}]]
 set frame [buffered [[$block findBTerm ring_in_frame] getNet]]
 
 set near [centroid [list $ring_out0 $ring_out1]]
@@ -320,11 +317,12 @@ foreach {flop net old} [list $ring_out0 $bit0 $old0 $ring_out1 $bit1 $old1] {
   set d [$flop findITerm D]
   $d disconnect
   $d connect $net
-  mark_changed $old
+  mark_rerouted $old
 }
 
-# The changed nets lose their wiring; everything else keeps it
-set names [lsort [dict keys $changed_nets]]
+# Nets to route again lose their wiring; everything else keeps it
+set names [lsort [dict keys $rerouted]]
+set fh [open $build/changed_nets.txt w]
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -333,17 +331,24 @@ foreach name $names {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  puts $fh "route\t$name"
 }
-
-set fh [open $build/changed_nets.txt w]
-puts $fh [join $names \n]
+set branches 0
+foreach name [lsort [dict keys $gained]] {
+  if {[dict exists $rerouted $name]} continue
+  foreach pin [dict get $gained $name] {
+    puts $fh "branch\t$name\t[join $pin \t]"
+  }
+  incr branches
+}
 close $fh
+
 set fh [open $reports/metal_spares.txt w]
 puts $fh [format "%-22s %-26s %-24s %8s %8s %6s" net spare cell x_um y_um from_um]
 puts $fh [join $report \n]
 close $fh
 puts [join $report \n]
-puts "metal: [llength $used_spares] spares used, [llength $names] nets to route"
+puts "metal: [llength $used_spares] spares used, [llength $names] nets to route again, $branches nets to branch"
 
 write_db $build/patched.odb
 write_def $build/patched.def

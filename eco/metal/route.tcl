@@ -7,25 +7,31 @@ read_views
 read_def $build/patched.def
 set block [ord::get_db_block]
 
-set changed [dict create]
+# Nets to route again whole, and nets that keep their wiring and get a
+# branch to their new pins
+set rerouted [dict create]
+set branch_pins [dict create]
 set fh [open $build/changed_nets.txt]
-foreach name [split [string trim [read $fh]] \n] {
-  dict set changed $name 1
+while {[gets $fh line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "route"} {
+    dict set rerouted [lindex $fields 1] 1
+  } else {
+    dict lappend branch_pins [lindex $fields 1] [lrange $fields 2 3]
+  }
 }
 close $fh
 
 set itr [odb::dbWireShapeItr]
 set shape [odb::dbShape]
-set held 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-  $net setSpecial
-  incr held
+proc hold_wiring {net owner {left_out ""}} {
+  global itr shape
   set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set swire [odb::dbSWire_create $net ROUTED]
+  if {$wire eq "NULL"} return
+  set swire [odb::dbSWire_create $owner ROUTED]
   $itr begin $wire
   while {[$itr next $shape]} {
+    if {![$shape isVia] && [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq $left_out} continue
     if {[$shape isVia]} {
       set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
       set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
@@ -40,13 +46,92 @@ foreach net [$block getNets] {
   }
   odb::dbWire_destroy $wire
 }
-puts "metal route: $held nets held, [dict size $changed] to route"
 
-# The changed nets are short and stay on M2 to M4, so M5 and above keep
-# their masks
+# A branch runs from the net's old wiring to its new pins. The old M2 to M4
+# segment nearest the new pins becomes a pin of the net, the rest of the old
+# wiring stays as fixed shapes of a stand-in net, and the old pins leave the
+# net, so that the router connects only that segment and the new pins. Its
+# via lands on the old wire, not beside the old via on a cell pin.
+lassign [split $metal(route_layers) -] bottom top
+set route_levels {}
+foreach layer [list $bottom $top] {
+  lappend route_levels [[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel]
+}
+set index 0
+dict for {name new_pins} $branch_pins {
+  set net [$block findNet $name]
+  if {[llength [$net getBTerms]] > 0} {
+    error "metal route: $name reaches a port, which a branch does not handle"
+  }
+  set new_iterms {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $new_pins {
+    set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+    lappend new_iterms $iterm
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $new_pins]}]
+  set centre_y [expr {$sum_y / [llength $new_pins]}]
+
+  # A short piece between two vias may leave the router no access point:
+  # pieces of the tap length or more come first
+  set tap ""
+  set best 0
+  foreach shortest [list [um $metal(tap_length)] 0] {
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} continue
+      set level [[$shape getTechLayer] getRoutingLevel]
+      if {$level < [lindex $route_levels 0] || $level > [lindex $route_levels 1]} continue
+      if {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) < $shortest} continue
+      set x [expr {max([$shape xMin], min($centre_x, [$shape xMax]))}]
+      set y [expr {max([$shape yMin], min($centre_y, [$shape yMax]))}]
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$tap eq "" || $distance < $best} {
+        set tap [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set best $distance
+      }
+    }
+    if {$tap ne ""} break
+  }
+  if {$tap eq ""} {
+    error "metal route: $name has no wiring on $metal(route_layers) to branch from"
+  }
+
+  set stand_in [odb::dbNet_create $block metal_held_$index]
+  $stand_in setSpecial
+  hold_wiring $net $stand_in $tap
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $new_iterms $iterm] < 0} {
+      $iterm disconnect
+    }
+  }
+  set bterm [odb::dbBTerm_create $net metal_tap_$index]
+  $bterm setIoType INPUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin {*}$tap
+  $bpin setPlacementStatus FIRM
+  puts [format "metal route: branch of %s from its %s wire, %.1f um" $name [[lindex $tap 0] getName] \
+    [dbu_to_um $best]]
+  incr index
+}
+
+set held 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $rerouted $name] || [dict exists $branch_pins $name]} continue
+  $net setSpecial
+  hold_wiring $net $net
+  incr held
+}
+puts "metal route: $held nets held, [dict size $rerouted] to route again, [dict size $branch_pins] to branch"
+
+# The changed nets are short and stay on M2 to M4
 set_routing_layers -signal $metal(route_layers)
 global_route -congestion_report_file $reports/metal_congestion.rpt
-lassign [split $metal(route_layers) -] bottom top
 detailed_route -output_drc $reports/metal_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
 check_antennas -report_file $reports/metal_antenna.rpt
 
