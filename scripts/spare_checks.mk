@@ -13,3 +13,12 @@ spare-floorplan: $(SPARE_DEF) $(SPARE_FLOORPLAN_DEF)
 spare-floorplan-selftest: $(SPARE_DEF) $(SPARE_FLOORPLAN_DEF)
 	SPARE_DEF=$(SPARE_DEF) FLOORPLAN_DEF=$(SPARE_FLOORPLAN_DEF) TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(CHECK_LEFS)" \
 	WORK=$(SPARE_SELFTEST) scripts/selftest_spares.sh
+
+# Spare cells by kind and place (runs/spares_run21.txt), and the ones that the
+# metal-only change uses (runs/spares_run22.txt)
+.PHONY: spare-report metal-spare-report
+spare-report:
+	python3 scripts/spare_report.py build/$(DESIGN)_spare/final.def
+
+metal-spare-report:
+	python3 scripts/spare_report.py build/$(DESIGN)_metal/metal.def build/$(DESIGN)_metal/reports/metal_spares.txt
