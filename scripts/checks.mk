@@ -53,7 +53,7 @@ check-selftest: $(LAST_NETLIST)
 
 # CI: each step runs even when an earlier one failed
 CI_STEPS ?= signoff-rtl ci-flow signoff-early check-floorplan check-slvt equivalence check-selftest \
-            xreset ci-scan-shift grade-ci-flow
+            xreset ci-scan-shift grade-ci-flow spare-ci-flow metal-bench
 
 # Scan shift through every chain of the last netlist that CI routes
 .PHONY: ci-scan-shift
@@ -62,20 +62,25 @@ ci-scan-shift: $(LAST_NETLIST)
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-# Every level to GDS for the four revisions, their whole sign-off runs two
+# Every level to GDS for the six revisions, their whole sign-off runs two
 # side by side, then the project's own checks. Four at once ran out of the
 # machine's 47 GB, since a run of a change order holds two layouts in memory
 # for its frozen check. Under make signoff each whole run applies the release
 # bars, so an item of signoff/pending fails it.
-SIGNOFF_STEPS ?= grade-build grade-eco-build \
+SIGNOFF_STEPS ?= grade-build grade-eco-build spare-build metal-build \
                  signoff-whole+eco-signoff-whole grade-signoff-whole+grade-eco-signoff-whole \
+                 spare-signoff-whole+metal-signoff-whole \
                  xreset scan-shift signoff-floorplan signoff-slvt \
                  clock-report clock-report-selftest hold-table hold-table-selftest \
                  eco-check eco-check-selftest eco-equivalence eco-floorplan eco-floorplan-selftest \
                  grade-scan-shift grade-signoff-floorplan grade-signoff-slvt grade-clock-report \
                  grade-hold-table grade-signoff-equivalence grade-eco-budgets \
                  grade-eco-check grade-eco-check-selftest grade-eco-equivalence grade-eco-floorplan \
-                 grade-eco-clock-report grade-eco-hold-table grade-eco-slvt grade-eco-scan-shift
+                 grade-eco-clock-report grade-eco-hold-table grade-eco-slvt grade-eco-scan-shift \
+                 spare-floorplan spare-floorplan-selftest spare-signoff-slvt spare-clock-report \
+                 spare-hold-table spare-scan-shift spare-signoff-equivalence \
+                 metal-timing metal-floorplan metal-slvt metal-clock-report metal-hold-table \
+                 metal-scan-shift metal-xreset metal-bench metal-bench-selftest metal-equivalence
 SIGNOFF_BARS ?=
 .PHONY: signoff signoff-whole signoff-floorplan signoff-slvt grade-eco-build
 signoff: final views eco eco-views
@@ -98,6 +103,19 @@ grade-build:
 
 grade-%:
 	$(MAKE) --no-print-directory GRADE=1200 $*
+
+# The spare-cell revision: each spare-TARGET is make TARGET with SPARES=1, in
+# its own build folder; spare-build makes its layout, GDS and views. The
+# metal-only change starts from its routed database.
+.PHONY: spare-build metal-build
+spare-build:
+	$(MAKE) --no-print-directory SPARES=1 final views
+
+spare-%:
+	$(MAKE) --no-print-directory SPARES=1 $*
+
+metal-build:
+	$(MAKE) --no-print-directory metal metal-views
 
 # The grade's change order with its views
 grade-eco-build:
