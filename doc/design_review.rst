@@ -219,3 +219,64 @@ before any work on it. Four cases failed, and the plan was fixed for each.
 Also checked, with no failing case: output hold at FF after faster drivers,
 the locked 360 ps port entries against the 450 and 495 ps constraints (the
 limit is a floor), and the touched-cell budget against the 139 egress ports.
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The plan for the spare-cell revision and its first metal-only change was read
+once against the flow's scripts, the project's own checks, the kit and
+sign-off's frozen check before any work on it. Four cases failed, and the plan
+was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO1
+     - The chain stitch after the clock tree takes every ``SDFH*`` as a scan
+       flop, and stops on a spare flop, whose clock is a tie net. Past that,
+       its sweep of buffers that drive nothing would delete every spare
+       buffer.
+     - high
+     - The stitch, its buffer sweep and its tie-cell sweep skip
+       ``spare_*``. With no spare present they do what they did before.
+     - run 21's clock stage kept all 1,003 spares (``runs/spares_run21.txt``);
+       run 17 rebuilt to the same GDS with the changed script
+   * - MO2
+     - The floorplan and scan check fails scan coverage on every flop that no
+       chain reaches, so the 59 spare flops would fail it.
+     - high
+     - The check counts ``spare_*`` apart (item ``spare_flops``: one flop a
+       cluster, on no chain, clock on a tie-low net).
+     - ``make spare-floorplan``, and ``make spare-floorplan-selftest``, which
+       sees the item fail with a spare flop on a chain and with a clocked one
+   * - MO3
+     - The kit has no 2:1 mux, and with two-input gates alone a 16-bit
+       all-ones detect takes 16 gates over three clusters.
+     - medium
+     - Each cluster also holds a NAND4, a NOR4 and an AO22. The detect used
+       four NOR4 and a NAND4 from four clusters, because the counter's flops
+       have only QN outputs and the incrementer's carry arrives too late
+       (``runs/15_spares.rst``).
+     - run 22: setup +84.9 ps at SS through the spares
+       (``make metal-timing``)
+   * - MO4
+     - A home-made comparison of the layers below the first metal misses a
+       threshold-voltage swap, and sign-off's placement item leaves out fill,
+       so a refill in another flavour would pass.
+     - medium
+     - The frozen table keeps ``base_layers`` and the change places no
+       filler again. The project writes no layer comparison.
+     - sign-off ``frozen`` on run 22
+
+Also checked, with no failing case: where the counter lives (the sequencer on
+``clk``, with only its snapshot crossing to the ring), the ``ID`` bits on
+``ring_clk``, the length of the saturation test, both new configurations
+including the locked base limits, the crossing check and the clock report with
+a tied-low spare flop (the clock report needed one line to skip spare flops,
+run 21), spare count and area, and the scan shift simulation.
