@@ -1189,3 +1189,33 @@ No chip-level flow has read run 20's views, and no flat timing of a top with
 them has been run. The figures above come from the views and the build's
 reports, not from run 20's sign-off run. The models use the same typical-only
 SRAM views as the grade's, so any arc through an SRAM is an estimate.
+
+Spare-cell revision and metal-only change
+-----------------------------------------
+
+``views/spare`` (run 21) and ``views/metal`` (run 22) are written as the
+base's views are, from ``build/imphal_cfi_spare`` and
+``build/imphal_cfi_metal`` (``make views SPARES=1``, ``make metal-views``).
+Both revisions have the base's outline, pins, pin order, layers, supply,
+clocks, resets and scan chains, so everything above holds for them. How the
+spares are placed and how a metal-only change is made is in
+``doc/spares.rst``.
+
+The spare-cell revision's LEF equals the base's. Its Liberty differs by its
+own placement and routing, and the SDC by the reference register that the port
+delays count from, which is chosen from the built clock tree. The metal
+change's LEF holds the same lines as the spare-cell revision's, with the
+supply pins listed in another order, and its SDC is the same. Its Liberty
+differs by the rerouted nets, by a few hundredths of a picosecond in most
+arcs; ``TILES_DROPPED`` and ``ID`` are inside the block and change no arc.
+
+The 1,003 spares are part of the netlist and the GDS. A later metal-only
+change must start from run 22's routed database, since run 21's spares that
+run 22 used (14, ``runs/spares_run22.txt``) are no longer free.
+
+Not checked for the new revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No chip-level flow has read these views. The models use the same
+typical-only SRAM views as the base's, so any arc through an SRAM is an
+estimate.
