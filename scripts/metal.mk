@@ -87,6 +87,7 @@ $(METAL)/images/metal.png: $(METAL)/metal.def flow/picture.tcl flow/density.py
 	FLOW_BUILD=$(METAL) PICTURE_STAGE=metal $(VIEWER_RUN) flow/picture.tcl > $(METAL)/logs/picture_metal.log 2>&1
 	python3 flow/density.py $(METAL)/images/metal_density.csv $(METAL)/images/metal_density.png
 metal-picture: $(METAL)/images/metal.png
+	convert $< -resize 800x -colors 128 doc/images/layout_metal.png
 
 # Setup and hold through the spares that the change uses, at each corner
 metal-timing: $(METAL)/metal.odb eco/metal/timing.tcl
@@ -95,3 +96,4 @@ metal-timing: $(METAL)/metal.odb eco/metal/timing.tcl
 	    > $(METAL)/logs/timing_$$corner.log 2>&1 || { cat $(METAL)/logs/timing_$$corner.log; exit 1; }; \
 	  grep '^metal timing' $(METAL)/logs/timing_$$corner.log; \
 	done
+

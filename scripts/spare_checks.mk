@@ -22,3 +22,9 @@ spare-report:
 
 metal-spare-report:
 	python3 scripts/spare_report.py build/$(DESIGN)_metal/metal.def build/$(DESIGN)_metal/reports/metal_spares.txt
+
+# Picture of the spare-cell revision for the documents
+.PHONY: spare-picture
+spare-picture:
+	$(MAKE) --no-print-directory SPARES=1 build/$(DESIGN)_spare/images/final.png
+	convert build/$(DESIGN)_spare/images/final.png -resize 800x -colors 128 doc/images/layout_spare.png
