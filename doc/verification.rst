@@ -519,8 +519,9 @@ No mutant of the draw fell on the changed lines. We also built a scratch copy
 of the patched RTL with the stop at ``16'hfffe``, and ``malformed`` failed on
 it with ``register 06 reads 0000fffe, expected 0000ffff``.
 
-The bench has not been run on the metal revision's netlists. There the twelve
-runs grow from 399,900 to 470,400 cycles (18%), and the gate-level runs in
+Sign-off's whole run of the metal revision (run 22, ``runs/15_spares.rst``)
+then ran the patched bench on the patched RTL (``bench``) and on the routed
+netlist (``gatesim``), and both passed. There the twelve runs grow from 399,900 to 470,400 cycles (18%), and the gate-level runs in
 sign-off will take longer in proportion. The wrap of ``TILES_ACCEPTED`` and
 ``GATES_SENT`` is still not reached, and no run resets the core while the
 drop count is at its stop.

@@ -23,7 +23,8 @@ slvt_pct    Share of the standard cells on SLVT
 
 Placement and clock-tree rows are timed on estimated wires, route rows on
 global routes, and final rows on parasitics extracted by the router with the
-platform's rules. None of them is a sign-off figure. Every SRAM has a
+platform's rules. None of them is a sign-off figure, but for the row of
+run 22 (``metal``), whose slack figures are sign-off's. Every SRAM has a
 typical-only timing view, so each figure that involves an SRAM is an
 estimate.
 
@@ -61,7 +62,12 @@ Records
   grade's clock tree against run 17
 * ``14_release.rst``: release 1.2, ``make signoff`` from a clean clone of the
   four revisions with the release bars
+* ``15_spares.rst``: the spare-cell revision, run 21, and the metal-only change
+  on it, run 22, with the attempts that failed; ``spares_run21.txt`` and
+  ``spares_run22.txt`` list the spares by kind and place, written by ``make
+  spare-report`` and ``make metal-spare-report``
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the
 base revision (run 17), the change-order revision (run 18), the 1.2 GHz
-grade (run 19) and the change order on the grade (run 20).
+grade (run 19), the change order on the grade (run 20), the spare-cell
+revision (run 21) and the metal-only change (run 22).

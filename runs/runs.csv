@@ -25,3 +25,6 @@ run,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,slvt_pct,recor
 19,3,route,10.4,0.0,12.0,0,0,13625.5,93082,0.0,
 19,3,final,14.0,0.0,12.0,-,-,13625.5,93082,0.0,11_speed_grade.rst
 20,3,eco,3.9,0.0,12.0,-,0,13625.5,93082,0.0,13_grade_eco.rst
+21,3,route,12.8,0.0,10.5,1,0,12858.4,86759,0.0,
+21,3,final,12.3,0.0,9.6,-,-,12858.4,86759,0.0,15_spares.rst
+22,3,metal,17.3,0.0,9.0,-,0,12858.4,86759,0.0,15_spares.rst

@@ -65,6 +65,22 @@ imphal_cfi_eco,setup_slack_ns,0.02806
 imphal_cfi_eco,synth_cells,80861
 imphal_cfi_eco,timed_endpoints,50318
 imphal_cfi_eco,wire_length_um,529575
+imphal_cfi_metal,bench_gate_cycles,613
+imphal_cfi_metal,bench_lanes,3
+imphal_cfi_metal,cell_area_um2,12858.4
+imphal_cfi_metal,core_area_um2,29392.8
+imphal_cfi_metal,die_area_um2,30184.2
+imphal_cfi_metal,excepted_endpoints,3436
+imphal_cfi_metal,exceptions,20
+imphal_cfi_metal,gate_interval_product,1836
+imphal_cfi_metal,hold_slack_ns,0.008969
+imphal_cfi_metal,max_delays_ns,0.9
+imphal_cfi_metal,period_ns,0.9
+imphal_cfi_metal,power_mw,127.071
+imphal_cfi_metal,setup_slack_ns,0.017321
+imphal_cfi_metal,synth_cells,84260
+imphal_cfi_metal,timed_endpoints,50318
+imphal_cfi_metal,wire_length_um,523063
 imphal_cfi_spare,bench_gate_cycles,613
 imphal_cfi_spare,bench_lanes,3
 imphal_cfi_spare,cell_area_um2,12858.4
