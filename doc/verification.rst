@@ -521,7 +521,7 @@ it with ``register 06 reads 0000fffe, expected 0000ffff``.
 
 Sign-off's whole run of the metal revision (run 22, ``runs/15_spares.rst``)
 then ran the patched bench on the patched RTL (``bench``) and on the routed
-netlist (``gatesim``), and both passed. There the twelve runs grow from 399,900 to 470,400 cycles (18%), and the gate-level runs in
-sign-off will take longer in proportion. The wrap of ``TILES_ACCEPTED`` and
+netlist (``gatesim``), and both passed. The twelve runs grow from 399,900
+to 470,400 cycles (18%) with the patched bench. The wrap of ``TILES_ACCEPTED`` and
 ``GATES_SENT`` is still not reached, and no run resets the core while the
 drop count is at its stop.
