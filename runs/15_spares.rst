@@ -264,6 +264,33 @@ and its selftest, and ``make metal-equivalence``, which proved the routed
 netlist equal to the patched RTL (``tools/metal_equivalence.txt``). The same
 check against the frozen RTL does not pass (exit 2, no answer after 1,042 s).
 
+Runs 17 to 20 with the new scripts
+----------------------------------
+
+The stitch, clock report and floorplan check changed, so the four earlier
+revisions were built again from a cleared build folder at eight threads. Their
+GDS files kept the sums of release 1.2 (``runs/14_release.rst``): run 17
+``a0e0b6ca…``, run 18 ``7f212086…``, run 19 ``ab751b35…``, run 20
+``627c6bc1…``. The floorplan check and the clock report passed on all four,
+the floorplan check with one line more (``spare_flops: no spare cells in this
+layout``).
+
+``make signoff-whole`` and ``make eco-signoff-whole`` then ran side by side
+on runs 17 and 18, without the release bars:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL imphal_cfi (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL imphal_cfi_eco (not signed off): 30 passed; failed: rebuilt; not applicable: antenna, levels, faults
+         error run: rebuilt.built: there is no file build/imphal_cfi/views/imphal_cfi.lef
+
+The hand-off views of those two builds had not been made. After ``make
+views`` and ``make eco-views``, ``signoff run ... --only rebuilt`` passed on
+both (5 of 5 items each), so every check of runs 17 and 18 passed, in two
+runs. Runs 19 and 20 were not judged again.
+
 Not checked
 -----------
 
@@ -271,3 +298,5 @@ The DRC check draws 65 of each die's 325 windows, so most of the 53 changed
 nets' wiring was judged by the router's full rule check alone. No mask was
 compared by the project: sign-off's frozen check holds M7 to M9 and V6 to V8,
 and the figures above say which nets changed on M5 and M6. A second metal-only change would start from run 22, and none was tried.
+No release run of ``make signoff`` over the six revisions was made, so the
+new ``make signoff`` steps ran only one by one, as listed above.
