@@ -11,7 +11,29 @@ foreach lef [concat $::env(FLOW_CELL_LEFS) $::env(FLOW_MACRO_LEFS)] {
 }
 read_def $build/$stage.def
 
-save_image -width 2400 \
+# Revisions with spare cells: the image covers the die and 3 um around it, so
+# that flow/mark_spares.py can place its marks from the spare cells' boxes
+# listed in ${stage}_spares.txt
+set view {}
+if {[info exists ::env(PICTURE_SPARES)]} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set view [list [expr {[$die xMin] / $units - 3}] [expr {[$die yMin] / $units - 3}] \
+    [expr {[$die xMax] / $units + 3}] [expr {[$die yMax] / $units + 3}]]
+  set fh [open $images/${stage}_spares.txt w]
+  puts $fh "area $view"
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_c[0-9]+_} [$inst getName]]} continue
+    set box [$inst getBBox]
+    puts $fh [format "%s %.3f %.3f %.3f %.3f" [$inst getName] [expr {[$box xMin] / $units}] \
+      [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+  }
+  close $fh
+  set view [list -area $view]
+}
+
+save_image -width 2400 {*}$view \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $images/$stage.png

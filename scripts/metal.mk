@@ -84,10 +84,11 @@ metal-floorplan: $(METAL)/metal.odb
 	  --tech-lef $(TECH_LEF) $(addprefix --lef ,$(CHECK_LEFS))
 
 $(METAL)/images/metal.png: $(METAL)/metal.def flow/picture.tcl flow/density.py
-	FLOW_BUILD=$(METAL) PICTURE_STAGE=metal $(VIEWER_RUN) flow/picture.tcl > $(METAL)/logs/picture_metal.log 2>&1
+	FLOW_BUILD=$(METAL) PICTURE_STAGE=metal PICTURE_SPARES=1 $(VIEWER_RUN) flow/picture.tcl > $(METAL)/logs/picture_metal.log 2>&1
 	python3 flow/density.py $(METAL)/images/metal_density.csv $(METAL)/images/metal_density.png
-metal-picture: $(METAL)/images/metal.png
-	convert $< -resize 800x -colors 128 doc/images/layout_metal.png
+metal-picture: $(METAL)/images/metal.png flow/mark_spares.py
+	python3 flow/mark_spares.py $< $(METAL)/images/metal_spares.txt doc/images/layout_metal.png \
+	  "Run 23, metal-only change" $(METAL)/reports/metal_spares.txt
 
 # Setup and hold through the spares that the change uses, at each corner
 metal-timing: $(METAL)/metal.odb eco/metal/timing.tcl

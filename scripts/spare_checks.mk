@@ -23,8 +23,12 @@ spare-report:
 metal-spare-report:
 	python3 scripts/spare_report.py build/$(DESIGN)_metal/metal.def build/$(DESIGN)_metal/reports/metal_spares.txt
 
-# Picture of the spare-cell revision for the documents
+# Picture of the spare-cell revision for the documents, with its spare clusters marked
 .PHONY: spare-picture
 spare-picture:
-	$(MAKE) --no-print-directory SPARES=1 build/$(DESIGN)_spare/images/final.png
-	convert build/$(DESIGN)_spare/images/final.png -resize 800x -colors 128 doc/images/layout_spare.png
+	$(MAKE) --no-print-directory SPARES=1 $(SPARE_BUILD)/final.odb
+	@mkdir -p $(SPARE_BUILD)/images
+	FLOW_BUILD=$(SPARE_BUILD) PICTURE_STAGE=final PICTURE_SPARES=1 $(VIEWER_RUN) flow/picture.tcl \
+	  > $(SPARE_BUILD)/logs/picture_final_spares.log 2>&1
+	python3 flow/mark_spares.py $(SPARE_BUILD)/images/final.png $(SPARE_BUILD)/images/final_spares.txt \
+	  doc/images/layout_spare.png "Run 21, spare-cell revision"
