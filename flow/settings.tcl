@@ -105,6 +105,7 @@ set route(hold_margin)        5
 # Metal-only change: new wiring stays on M2 to M4
 set metal(route_layers)       M2-M4
 set metal(tap_length)         0.5
+set metal(tap_shortcut)       5.0
 
 # Final
 set final(m8_resistance)      8.4e-3

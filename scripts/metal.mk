@@ -22,11 +22,18 @@ $(METAL)/start.odb: $(METAL_BASE)/final.odb
 $(METAL)/patched.def: $(METAL)/start.odb eco/metal/patch.tcl flow/setup.tcl
 	FLOW_BUILD=$(METAL) $(PNR_RUN) eco/metal/patch.tcl 2>&1 | tee $(METAL)/logs/patch.log
 
-$(METAL)/routed_changed.def: $(METAL)/patched.def eco/metal/route.tcl flow/settings.tcl
+# Nets that lost a pin are cut back to the pins they keep; the layers that
+# the change holds (as [frozen] layers in $(METAL_CONFIG)) stay as they were
+METAL_HELD_LAYERS ?= M5,M6,M7,M8,M9,V4,V5,V6,V7,V8
+$(METAL)/trimmed.def: $(METAL)/patched.def eco/metal/trim.py
+	python3 eco/metal/trim.py $< $(METAL)/changed_nets.txt $(METAL)/trim_pins.txt $(METAL)/via_layers.txt \
+	  $(METAL_HELD_LAYERS) $@ $(METAL)/routes.txt 2>&1 | tee $(METAL)/logs/trim.log
+
+$(METAL)/routed_changed.def: $(METAL)/trimmed.def eco/metal/route.tcl flow/settings.tcl
 	FLOW_BUILD=$(METAL) $(PNR_RUN) eco/metal/route.tcl 2>&1 | tee $(METAL)/logs/route.log
 
 $(METAL)/metal.def: $(METAL)/routed_changed.def eco/metal/splice.py
-	python3 eco/metal/splice.py $(METAL)/patched.def $< $(METAL)/changed_nets.txt $@
+	python3 eco/metal/splice.py $(METAL)/trimmed.def $< $(METAL)/routes.txt $@
 
 $(METAL)/metal.odb: $(METAL)/metal.def eco/metal/final.tcl
 	FLOW_BUILD=$(METAL) $(PNR_RUN) eco/metal/final.tcl 2>&1 | tee $(METAL)/logs/final.log

@@ -9,13 +9,13 @@ def = "build/imphal_cfi_metal/metal.def"
 gds = "build/imphal_cfi_metal/metal.gds"
 
 # Everything but the logic is held: cells, fill and their places, the clock
-# tree, pins and outline. New wiring stays on M1 to M4. The counter's enable
-# loses its load and is routed again, and its old route climbed to M6, so M5,
-# M6, V4 and V5 change on that one net; the masks from V6 up stay as they were.
+# tree, pins and outline. New wiring stays on M1 to M4 with V1 to V3. A net
+# that loses a pin is cut back on those layers and keeps the rest of its
+# wiring, so the masks from V4 and M5 up stay as they were.
 [frozen]
 start = "build/imphal_cfi_spare/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 reason = "a metal-only change of two register-map rows on spare gates"
 
 [[goal]]

@@ -1,8 +1,8 @@
 # Metal-only change on the routed spare-cell revision: the saturating
 # TILES_DROPPED counter and the ID version, each rebuilt from the nearest
 # spare gates. No cell is added, removed, moved or resized; only connections
-# change. Nets that lost a pin lose their wiring here and are routed again by
-# route.tcl; nets that only gained a pin keep theirs and get a branch.
+# change. New nets are routed by route.tcl. Nets that lost a pin keep their
+# wiring and are trimmed by trim.py; nets that gained a pin get a branch.
 
 source flow/setup.tcl
 read_db $build/start.odb
@@ -138,15 +138,35 @@ proc centroid {insts} {
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
-# Nets that lost a pin or are new are routed again whole; nets that only
-# gained a pin keep their wiring and get a branch to it
+# New nets are routed whole. Nets that lost a pin keep their wiring, which
+# trim.py cuts back from the lost pins; nets that gained a pin get a branch
 set rerouted [dict create]
 set gained [dict create]
+set lost [dict create]
 proc mark_rerouted {net} {
   dict set ::rerouted [$net getName] 1
 }
 proc mark_gained {net iterm} {
   dict lappend ::gained [$net getName] [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+proc mark_lost {net iterm} {
+  dict lappend ::lost [$net getName] $iterm
+}
+
+# The pin shapes of an instance's pin, placed: {layer xMin yMin xMax yMax} each
+proc pin_shapes {iterm} {
+  set shapes {}
+  set transform [[$iterm getInst] getTransform]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq "NULL"} continue
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      lappend shapes [list [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $shapes
 }
 
 # Take a spare of this kind, put its inputs on the given nets and its output
@@ -176,7 +196,7 @@ proc use_spare {kind pins output_name place} {
     set iterm [$best findITerm $pin]
     set tie [$iterm getNet]
     $tie setDoNotTouch 0
-    mark_rerouted $tie
+    mark_lost $tie $iterm
     $iterm disconnect
     $iterm connect $net
     $tie setDoNotTouch 1
@@ -268,10 +288,10 @@ set old_loads [lmap iterm [$enable getITerms] {expr {[$iterm isInputSignal] ? $i
 set new_enable [use_spare ao22 [list A1 $enable A2 $not_full B1 $core_reset B2 $core_reset] \
   metal_dropped_enable [centroid [lmap iterm $old_loads {$iterm getInst}]]]
 foreach iterm $old_loads {
+  mark_lost $enable $iterm
   $iterm disconnect
   $iterm connect $new_enable
 }
-mark_rerouted $enable
 
 # ID reads version 2: bits 1:0 of the outgoing byte change from 01 to 10
 # when the byte carries the low byte of a read of address 0. That is
@@ -315,23 +335,46 @@ set bit0 [use_spare and2 [list A $old0 B $select_n] metal_id_bit0 $near]
 set bit1 [use_spare or2 [list A $old1 B $select] metal_id_bit1 $near]
 foreach {flop net old} [list $ring_out0 $bit0 $old0 $ring_out1 $bit1 $old1] {
   set d [$flop findITerm D]
+  mark_lost $old $d
   $d disconnect
   $d connect $net
-  mark_rerouted $old
 }
 
-# Nets to route again lose their wiring; everything else keeps it
-set names [lsort [dict keys $rerouted]]
+# New nets are routed whole. A net that lost a pin keeps its wiring here:
+# trim.py cuts it back from the lost pins, with the shapes of every pin that
+# the net had, and decides whether its new pins get a branch. A net that only
+# gained a pin gets a branch.
 set fh [open $build/changed_nets.txt w]
-foreach name $names {
+set pins_fh [open $build/trim_pins.txt w]
+set routed 0
+foreach name [lsort [dict keys $rerouted]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "metal: changed net $name is gone"
   }
   if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+    error "metal: new net $name has wiring"
   }
   puts $fh "route\t$name"
+  incr routed
+}
+foreach name [lsort [dict keys $lost]] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    error "metal: $name lost a pin but has no wiring to trim"
+  }
+  puts $fh "trim\t$name"
+  set new_pins [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]
+  set old_iterms [lmap iterm [$net getITerms] {
+    expr {[list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] in $new_pins ? [continue] : $iterm}
+  }]
+  foreach {status iterms} [list kept $old_iterms lost [dict get $lost $name]] {
+    foreach iterm $iterms {
+      foreach shape [pin_shapes $iterm] {
+        puts $pins_fh [join [concat $name $status [[$iterm getInst] getName] [[$iterm getMTerm] getName] $shape] \t]
+      }
+    }
+  }
 }
 set branches 0
 foreach name [lsort [dict keys $gained]] {
@@ -342,13 +385,30 @@ foreach name [lsort [dict keys $gained]] {
   incr branches
 }
 close $fh
+close $pins_fh
+
+# For trim.py: each via's shapes about its origin, and each routing layer's
+# wire width
+set fh [open $build/via_layers.txt w]
+foreach via [concat [[[ord::get_db] getTech] getVias] [$block getVias]] {
+  foreach box [$via getBoxes] {
+    puts $fh [join [list via [$via getName] [[$box getTechLayer] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+  }
+}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    puts $fh [join [list width [$layer getName] [$layer getWidth]] \t]
+  }
+}
+close $fh
 
 set fh [open $reports/metal_spares.txt w]
 puts $fh [format "%-22s %-26s %-24s %8s %8s %6s" net spare cell x_um y_um from_um]
 puts $fh [join $report \n]
 close $fh
 puts [join $report \n]
-puts "metal: [llength $used_spares] spares used, [llength $names] nets to route again, $branches nets to branch"
+puts "metal: [llength $used_spares] spares used, $routed new nets to route, [dict size $lost] nets to trim, $branches nets that gain a pin"
 
 write_db $build/patched.odb
 write_def $build/patched.def

@@ -4,14 +4,14 @@
 
 source flow/setup.tcl
 read_views
-read_def $build/patched.def
+read_def $build/trimmed.def
 set block [ord::get_db_block]
 
 # Nets to route again whole, and nets that keep their wiring and get a
 # branch to their new pins
 set rerouted [dict create]
 set branch_pins [dict create]
-set fh [open $build/changed_nets.txt]
+set fh [open $build/routes.txt]
 while {[gets $fh line] >= 0} {
   set fields [split $line \t]
   if {[lindex $fields 0] eq "route"} {
@@ -77,10 +77,13 @@ dict for {name new_pins} $branch_pins {
   set centre_y [expr {$sum_y / [llength $new_pins]}]
 
   # A short piece between two vias may leave the router no access point:
-  # pieces of the tap length or more come first
-  set tap ""
-  set best 0
+  # pieces of the tap length or more come first, unless a shorter one (such
+  # as the landing left under a held via by trim.py) is nearer by more than
+  # the tap shortcut
+  set found [dict create]
   foreach shortest [list [um $metal(tap_length)] 0] {
+    set tap ""
+    set best 0
     $itr begin [$net getWire]
     while {[$itr next $shape]} {
       if {[$shape isVia]} continue
@@ -95,7 +98,19 @@ dict for {name new_pins} $branch_pins {
         set best $distance
       }
     }
-    if {$tap ne ""} break
+    if {$tap ne ""} {
+      dict set found $shortest [list $tap $best]
+    }
+  }
+  lassign [list "" 0] tap best
+  if {[dict exists $found [um $metal(tap_length)]]} {
+    lassign [dict get $found [um $metal(tap_length)]] tap best
+  }
+  if {[dict exists $found 0]} {
+    lassign [dict get $found 0] short short_best
+    if {$tap eq "" || $short_best + [um $metal(tap_shortcut)] < $best} {
+      lassign [list $short $short_best] tap best
+    }
   }
   if {$tap eq ""} {
     error "metal route: $name has no wiring on $metal(route_layers) to branch from"
