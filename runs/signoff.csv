@@ -77,10 +77,10 @@ imphal_cfi_metal,hold_slack_ns,0.008969
 imphal_cfi_metal,max_delays_ns,0.9
 imphal_cfi_metal,period_ns,0.9
 imphal_cfi_metal,power_mw,127.071
-imphal_cfi_metal,setup_slack_ns,0.017321
+imphal_cfi_metal,setup_slack_ns,0.017348
 imphal_cfi_metal,synth_cells,84260
 imphal_cfi_metal,timed_endpoints,50318
-imphal_cfi_metal,wire_length_um,523063
+imphal_cfi_metal,wire_length_um,522931
 imphal_cfi_spare,bench_gate_cycles,613
 imphal_cfi_spare,bench_lanes,3
 imphal_cfi_spare,cell_area_um2,12858.4

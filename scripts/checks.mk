@@ -80,7 +80,8 @@ SIGNOFF_STEPS ?= grade-build grade-eco-build spare-build metal-build \
                  spare-floorplan spare-floorplan-selftest spare-signoff-slvt spare-clock-report \
                  spare-hold-table spare-scan-shift spare-signoff-equivalence \
                  metal-timing metal-floorplan metal-slvt metal-clock-report metal-hold-table \
-                 metal-scan-shift metal-xreset metal-bench metal-bench-selftest metal-equivalence
+                 metal-scan-shift metal-xreset metal-bench metal-bench-selftest metal-equivalence \
+                 release-sums release-sums-selftest
 SIGNOFF_BARS ?=
 .PHONY: signoff signoff-whole signoff-floorplan signoff-slvt grade-eco-build
 signoff: final views eco eco-views
@@ -124,3 +125,29 @@ grade-eco-build:
 # The routed netlist of the last stage against the RTL, on the grade's final layout
 signoff-equivalence:
 	$(MAKE) --no-print-directory equivalence LAST_STAGE=final
+
+# The six revisions' layouts against the sums that their recorded runs wrote
+# (runs/release_sums.txt, written by make release-sums-record from a build
+# whose runs were recorded). The selftest damages one sum in a copy and
+# expects the comparison to fail.
+RELEASE_SUMS_FILES = build/$(DESIGN)/final.def build/$(DESIGN)/final.gds \
+                     build/$(DESIGN)_eco/eco.def build/$(DESIGN)_eco/eco.gds \
+                     build/$(DESIGN)_1200/final.def build/$(DESIGN)_1200/final.gds \
+                     build/$(DESIGN)_1200_eco/eco.def build/$(DESIGN)_1200_eco/eco.gds \
+                     build/$(DESIGN)_spare/final.def build/$(DESIGN)_spare/final.gds \
+                     build/$(DESIGN)_metal/metal.def build/$(DESIGN)_metal/metal.gds
+.PHONY: release-sums release-sums-selftest release-sums-record
+release-sums:
+	sha256sum --strict -c runs/release_sums.txt
+
+release-sums-selftest:
+	@mkdir -p build/ci
+	sed '1s/^./0/; 1s/^0\(.\)/f\1/' runs/release_sums.txt > build/ci/release_sums_damaged.txt
+	@if cmp -s runs/release_sums.txt build/ci/release_sums_damaged.txt; then \
+	  echo "release-sums-selftest: FAIL, the damaged copy equals the original"; exit 1; fi
+	@if sha256sum --strict --quiet -c build/ci/release_sums_damaged.txt; then \
+	  echo "release-sums-selftest: FAIL, a damaged sum passed"; exit 1; \
+	else echo "release-sums-selftest: the damaged sum failed, as it should"; fi
+
+release-sums-record:
+	sha256sum $(RELEASE_SUMS_FILES) > runs/release_sums.txt
