@@ -1193,7 +1193,8 @@ SRAM views as the grade's, so any arc through an SRAM is an estimate.
 Spare-cell revision and metal-only change
 -----------------------------------------
 
-``views/spare`` (run 21) and ``views/metal`` (run 22) are written as the
+``views/spare`` (run 21) and ``views/metal`` (run 23, the metal-only change
+as trimmed; run 22 was its first layout) are written as the
 base's views are, from ``build/imphal_cfi_spare`` and
 ``build/imphal_cfi_metal`` (``make views SPARES=1``, ``make metal-views``).
 Both revisions have the base's outline, pins, pin order, layers, supply,
@@ -1210,8 +1211,9 @@ differs by the rerouted nets, by a few hundredths of a picosecond in most
 arcs; ``TILES_DROPPED`` and ``ID`` are inside the block and change no arc.
 
 The 1,003 spares are part of the netlist and the GDS. A later metal-only
-change must start from run 22's routed database, since run 21's spares that
-run 22 used (14, ``runs/spares_run22.txt``) are no longer free.
+change must start from run 23's routed database, since run 21's spares that
+the change used (14, ``runs/spares_run22.txt``; run 23 used the same) are no
+longer free. The change's masks from V4 and M5 up are those of run 21.
 
 Not checked for the new revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

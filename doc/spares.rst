@@ -52,7 +52,7 @@ farthest, beside the banks, are 57.7 um away.
 A metal-only change
 -------------------
 
-A change of the specification is made in five steps, all by make on a copy of
+A change of the specification is made in six steps, all by make on a copy of
 the routed spare-cell database:
 
 1. The RTL, model and bench changes are patches in ``eco/metal/``, applied to
@@ -64,18 +64,27 @@ the routed spare-cell database:
    buffered copy of a far net) and rebuilds each change from the nearest free
    spares. Only connections change: no cell is added, removed, moved or
    resized, and no filler is touched.
-3. ``eco/metal/route.tcl`` reads the patched DEF into a scratch database and
+3. ``eco/metal/trim.py`` cuts back the old wiring of each net that lost a
+   pin. It removes the wiring that touched the lost pin and the dead end
+   behind it, on M1 to M4 and V1 to V3 only: a dead end stops at the first
+   wire on M5 or above, and keeps the last wire under that via as its
+   landing. Everything else of the net stays as it was, loops included, and
+   the script stops if the kept pins and the held wiring are no longer
+   joined. A net with nothing left on M2 to M4 is routed again whole, which
+   is allowed only if it held nothing from M5 up.
+4. ``eco/metal/route.tcl`` reads the trimmed DEF into a scratch database and
    makes every other net a special net with its own shapes, so that the
-   router can move no other wire. Nets that lost a pin are routed again
-   whole. Nets that only gained a pin keep their wiring, and a branch is
-   routed from the nearest old M2 to M4 wire of the net to the new pins. New
-   wiring stays on M2 to M4 (``metal(route_layers)``). A net that lost a pin
-   and ran higher loses that wiring: in the first change the counter's
-   enable, whose old route reached M6.
-4. ``eco/metal/splice.py`` puts that wiring into the patched DEF, and
+   router can move no other wire. New nets are routed whole. A net that
+   gained a pin keeps its wiring, and a branch is routed from its nearest M2
+   to M4 wire to the new pins (a wire of 0.5 um or more, or a shorter one
+   such as a landing left by the trim where that is more than 5 um nearer,
+   ``metal(tap_length)`` and ``metal(tap_shortcut)``). New wiring stays on
+   M2 to M4 (``metal(route_layers)``), so the masks from V4 and M5 up are
+   those of the spare-cell revision.
+5. ``eco/metal/splice.py`` puts that wiring into the trimmed DEF, and
    ``eco/metal/final.tcl`` reads the result, runs the router's full rule
    check, and writes the database, netlist and SPEF.
-5. ``make metal-timing`` times every path through a used spare at SS, TT and
+6. ``make metal-timing`` times every path through a used spare at SS, TT and
    FF, a session a corner, and the sign-off configuration
    ``signoff/imphal_cfi_metal.toml`` holds the frozen table.
 
@@ -106,5 +115,10 @@ The first change: ID version 2 and a saturating drop count
 The incrementer's own carry into bit 14 is a net, and the plan's two-gate
 detect from it was tried first. It missed setup by 15.9 ps at SS, because that
 carry ripples through thirteen gates and arrives 533 ps after the clock edge. The
-parallel detect meets setup with 84.9 ps to spare at SS and hold with 71.4 ps
-at FF (``runs/15_spares.rst``).
+parallel detect met setup with 84.9 ps to spare at SS and hold with 71.4 ps
+at FF in run 22 (``runs/15_spares.rst``). Run 22 routed the enable again from
+its driver and so took away its old route on M5 and M6. Run 23 is the same
+change with the trim of step 3: it keeps that route, cuts it back on M1 to M4
+at the moved load only, and branches to the ``AO22`` from the M4 landing
+under the old via. Through the spares it meets setup with 102.7 ps at SS and
+hold with 72.7 ps at FF (``runs/16_metal_trim.rst``).

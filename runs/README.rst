@@ -24,7 +24,7 @@ slvt_pct    Share of the standard cells on SLVT
 Placement and clock-tree rows are timed on estimated wires, route rows on
 global routes, and final rows on parasitics extracted by the router with the
 platform's rules. None of them is a sign-off figure, but for the row of
-run 22 (``metal``), whose slack figures are sign-off's. Every SRAM has a
+runs 22 and 23 (``metal``), whose slack figures are sign-off's. Every SRAM has a
 typical-only timing view, so each figure that involves an SRAM is an
 estimate.
 
@@ -66,8 +66,17 @@ Records
   on it, run 22, with the attempts that failed; ``spares_run21.txt`` and
   ``spares_run22.txt`` list the spares by kind and place, written by ``make
   spare-report`` and ``make metal-spare-report``
+* ``16_metal_trim.rst``: the metal-only change with the old wiring of nets
+  that lose a pin cut back on M1 to M4, run 23, against run 22, and the DRC
+  windows that hold the change's wiring
+* ``17_release.rst``: release 1.3, ``make signoff`` from a clean clone of the
+  six revisions with the release bars
+* ``release_sums.txt``: the sums of the six revisions' DEF and GDS files,
+  written by ``make release-sums-record`` from the build whose runs were
+  recorded, and compared by ``make release-sums``
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the
 base revision (run 17), the change-order revision (run 18), the 1.2 GHz
 grade (run 19), the change order on the grade (run 20), the spare-cell
-revision (run 21) and the metal-only change (run 22).
+revision (run 21) and the metal-only change (run 23, which replaced run 22's
+figures).

@@ -105,3 +105,10 @@ metal-timing: $(METAL)/metal.odb eco/metal/timing.tcl
 	  grep '^metal timing' $(METAL)/logs/timing_$$corner.log; \
 	done
 
+
+# The DRC windows that hold the change's wiring, and which of sign-off's
+# draws took them (the whole run's and any --seed runs under build/signoff_drc)
+METAL_DRC_DRAWS ?= $(SIGNOFF_OUT)/$(DESIGN)_metal/drc $(sort $(wildcard build/signoff_drc/seed*/drc))
+.PHONY: metal-windows
+metal-windows: $(METAL)/metal.def
+	$(PYTHON_EXE) scripts/metal_windows.py $(METAL_BASE)/final.def $(METAL)/metal.def $(METAL_DRC_DRAWS)
