@@ -10,7 +10,8 @@ SYNTH_RUN  = $(SYNTH) tools/synth.tcl
 # commands; tools/hooks.tcl adds this tool's own.
 PNR        = laypnr
 PNR_RUN    = $(PNR) -threads $(THREADS) -no_splash -exit
-export FLOW_HOOKS := tools/hooks.tcl
+FLOW_HOOKS ?= tools/hooks.tcl
+export FLOW_HOOKS
 
 # Pictures and anything that reads DEF back
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
