@@ -22,7 +22,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-COMMON := flow/setup.tcl $(wildcard $(FLOW_HOOKS)) $(FUNC_SDC)
+COMMON := flow/setup.tcl $(wildcard $(FLOW_HOOKS)) $(STAMP_EXTRA) $(FUNC_SDC)
 
 # Synthesis
 $(BUILD)/synth.stamp: $(RTL_FILES) $(FUNC_SDC) FORCE
@@ -163,6 +163,7 @@ clean-flow:
 -include scripts/eco.mk
 -include scripts/spare_checks.mk
 -include scripts/metal_source.mk
+-include scripts/dense_source.mk
 -include scripts/metal.mk
 -include tools/bench.mk
 -include tools/scan.mk

@@ -20,6 +20,15 @@ ifneq ($(SPARES),)
 BUILD       := build/$(DESIGN)_spare
 include flow/spares.mk
 endif
+
+# Smaller-outline derivative: DENSE=1 builds the patched RTL with spare cells
+# in a smaller slot, in a folder of its own, with what differs set in
+# flow/dense.mk and flow/dense.tcl
+DENSE       ?=
+ifneq ($(DENSE),)
+BUILD       := build/$(DESIGN)_dense
+include flow/dense.mk
+endif
 PLATFORM    ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR     := $(PLATFORM)/lib/NLDM
 LEF_DIR     := $(PLATFORM)/lef

@@ -139,7 +139,7 @@ def spare_share(spare_pct):
     return f", spare cells included ({spare_pct:.1f}% of the core)" if spare_pct else ""
 
 
-def check_utilization(block, report, settings, floorplan):
+def check_utilization(block, report, settings, floorplan, start_max=None):
     die = settings.get("floorplan(die)", "").strip("{}").split()
     width, height = (float(value) for value in die) if len(die) == 2 else (float("nan"), float("nan"))
     report.item("outline_setting", abs(width / height - ASPECT) < 1e-6,
@@ -149,9 +149,15 @@ def check_utilization(block, report, settings, floorplan):
         report.item("utilization", False, "no floorplan DEF given, so the starting utilization is unknown")
     else:
         start, spare = utilization_pct(floorplan)
-        report.item("utilization", abs(start - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                    f"{start:.1f}% of the core at the floorplan, cells with scan flops and macros{spare_share(spare)} "
-                    f"(target {START_UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g})")
+        if start_max is None:
+            report.item("utilization", abs(start - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                        f"{start:.1f}% of the core at the floorplan, cells with scan flops and macros"
+                        f"{spare_share(spare)} (target {START_UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g})")
+        else:
+            # A revision in a slot of its own: its start target is given by its make target
+            report.item("utilization", start <= start_max,
+                        f"{start:.1f}% of the core at the floorplan, cells with scan flops and macros"
+                        f"{spare_share(spare)} (this revision's slot: at most {start_max:g})")
     used, spare = utilization_pct(block)
     print(f"note: {used:.1f}% of the core in this layout, after repair and buffering{spare_share(spare)}")
 
@@ -515,7 +521,11 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, repeated")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan, for the starting utilization")
-    parser.add_argument("--settings", required=True, help="the flow's settings file")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="the flow's settings file; a later one overrides an earlier one")
+    parser.add_argument("--start-max", type=float,
+                        help="the starting utilization, in percent, at most; for a revision in a slot of "
+                             "its own, in place of the base's target")
     parser.add_argument("--change-order", action="store_true",
                         help="the layout of a change order, whose egress group lies 40 um further east")
     args = parser.parse_args()
@@ -528,10 +538,12 @@ def main():
     floorplan = None
     if args.floorplan_def:
         start_tech, start_design, floorplan = read_design(args, args.floorplan_def)
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
 
     check_outline(block, report)
-    check_utilization(block, report, settings, floorplan)
+    check_utilization(block, report, settings, floorplan, args.start_max)
     check_macros(block, report)
     check_pins(block, report, args.change_order)
     check_scan(block, report)

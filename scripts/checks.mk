@@ -32,9 +32,12 @@ $(LAST_NETLIST): $(LAST_DEF) scripts/def_netlist.tcl
 	  openroad -no_splash -exit scripts/def_netlist.tcl > $(CHECKS)/def_netlist.log 2>&1
 
 # Floorplan and scan targets
+# A revision in a slot of its own (flow/dense.mk) gives its settings file and
+# its start target; the others are held to the base's 62%.
 check-floorplan:
 	openroad -python -no_splash -exit scripts/check_floorplan.py --def $(LAST_DEF) \
 	  --floorplan-def $(FLOORPLAN_DEF) --settings flow/settings.tcl \
+	  $(if $(FLOORPLAN_START_MAX),--settings $(FLOW_HOOKS) --start-max $(FLOORPLAN_START_MAX)) \
 	  --tech-lef $(TECH_LEF) $(addprefix --lef ,$(CHECK_LEFS))
 
 # SLVT share
@@ -151,3 +154,33 @@ release-sums-selftest:
 
 release-sums-record:
 	sha256sum $(RELEASE_SUMS_FILES) > runs/release_sums.txt
+
+# The smaller-outline derivative: each dense-TARGET is make TARGET with
+# DENSE=1, in its own build folder; dense-build makes its layout, GDS and
+# views. dense-ir-sweep judges the drop at 32 alignments of the bump grid.
+.PHONY: dense-build dense-ir-sweep dense-floorplan-selftest
+dense-build:
+	$(MAKE) --no-print-directory DENSE=1 final views
+
+DENSE_IR_PARALLEL ?= 4
+DENSE_IR_CORES    ?= 3
+dense-ir-sweep:
+	scripts/dense_ir_sweep.sh $(DENSE_IR_PARALLEL) $(DENSE_IR_CORES) | tee build/dense_ir_sweep.txt
+
+# The derivative's start passes only against its own target: held to the
+# base's 62%, or to a ceiling below its start, the check must fail
+dense-floorplan-selftest:
+	@for case in "base" "70"; do \
+	  if [ $$case = base ]; then extra=""; else extra="FLOORPLAN_START_MAX=$$case"; fi; \
+	  if $(MAKE) --no-print-directory DENSE=1 check-floorplan LAST_DEF=build/$(DESIGN)_dense/final.def \
+	       FLOORPLAN_DEF=build/$(DESIGN)_dense/floorplan.def $$( [ $$case = base ] && echo FLOORPLAN_START_MAX= ) $$extra \
+	       > build/$(DESIGN)_dense/floorplan_selftest_$$case.log 2>&1; then \
+	    echo "dense-floorplan-selftest: FAIL, the check passed with the start held to $$case"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL utilization' build/$(DESIGN)_dense/floorplan_selftest_$$case.log \
+	    || { echo "dense-floorplan-selftest: FAIL, the check failed on another item with $$case"; exit 1; }; \
+	  echo "dense-floorplan-selftest: the start held to $$case failed, as it should"; \
+	done
+
+dense-%:
+	$(MAKE) --no-print-directory DENSE=1 $*
