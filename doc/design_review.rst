@@ -280,3 +280,62 @@ Also checked, with no failing case: where the counter lives (the sequencer on
 including the locked base limits, the crossing check and the clock report with
 a tied-low spare flop (the clock report needed one line to skip spare flops,
 run 21), spare count and area, and the scan shift simulation.
+
+Smaller-outline derivative
+--------------------------
+
+The plan for the derivative ``imphal_cfi_dense`` (the block in a slot of
+231.12 x 115.56 um) was read once against the requirements, the flow's
+scripts and settings, the project's checks and the sign-off records before
+any work on it. Four cases failed, and the plan was fixed for each. The
+derivative is still open (``runs/18_dense.rst``), so the last column says
+what has been run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The slot was sized from the frozen netlist (18,149 um2), but the
+       derivative synthesizes the patched RTL, which gave 84,260 cells
+       against 80,861.
+     - high
+     - The slot is fixed at 70% of the frozen netlist, as a chip fixes a
+       slot; the derivative starts higher, and the record explains the
+       extra cells by unit before the floorplan.
+     - ``runs/18_dense.rst``: synthesis of each patch alone and of copies of
+       the frozen RTL; the extra cells lie in the whitener, spectral engine
+       and lanes, not in the changed units; start 71.1%
+   * - D2
+     - The floorplan check holds every layout at 62% starting utilization,
+       so it fails the derivative's 71%.
+     - high
+     - The check takes a start ceiling (72%) only from the derivative's make
+       target; the other revisions keep 62 +- 3%.
+     - ``make dense-signoff-floorplan`` (15 of 15 on run 24), ``make
+       dense-floorplan-selftest`` (fails held to 62% and to 70%), the check
+       on runs 17 and 21 unchanged
+   * - D3
+     - The floorplan stops at the placement density, and raising it in
+       ``flow/settings.tcl`` would change every revision's stamps.
+     - high
+     - Die, density and egress place are set in ``flow/dense.tcl``, which
+       only the derivative's build reads.
+     - the other revisions' stamp files were not rewritten; the release run
+       of release 1.3 rebuilt runs 17 to 23 byte for byte after the switch
+       was added (``runs/17_release.rst``)
+   * - D4
+     - A quarter-pitch sweep over one pitch misses half of the bump
+       alignments, and the project's own drop analysis would not rank them
+       as sign-off does.
+     - medium
+     - 32 offsets over two pitches in x and one in y, each by sign-off's own
+       ``ir`` check with its own output folder; the committed configuration
+       at the worst.
+     - not yet: ``make dense-ir-sweep`` is written, and one offset has been
+       judged (``runs/18_dense.rst``)
