@@ -71,6 +71,8 @@ Records
   windows that hold the change's wiring
 * ``17_release.rst``: release 1.3, ``make signoff`` from a clean clone of the
   six revisions with the release bars
+* ``18_dense.rst``: the smaller-outline derivative, run 24, its first layout,
+  and why its patched netlist is larger (open)
 * ``release_sums.txt``: the sums of the six revisions' DEF and GDS files,
   written by ``make release-sums-record`` from the build whose runs were
   recorded, and compared by ``make release-sums``

@@ -29,3 +29,5 @@ run,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,slvt_pct,recor
 21,3,final,12.3,0.0,9.6,-,-,12858.4,86759,0.0,15_spares.rst
 22,3,metal,17.3,0.0,9.0,-,0,12858.4,86759,0.0,15_spares.rst
 23,3,metal,17.3,0.0,9.0,-,0,12858.4,86759,0.0,16_metal_trim.rst
+24,3,route,17.9,0.0,11.1,2,0,13304.2,90715,0.0,
+24,3,final,19.3,0.0,11.0,-,-,13304.2,90715,0.0,18_dense.rst
