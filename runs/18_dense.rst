@@ -182,8 +182,20 @@ ir --out build/dense_ir/x0_y0`` on run 24 passed:
          drop/VSS 1.5359 % (at most 3), 10.8 mV at u_corner_turn.gen_bank[0].u_bank.u_ram (11.308, 22.944)
 
 The same offset on the first build (egress at 121.5 um) gave 1.5816% and
-1.5343%. The other 31 offsets have not been judged, so the worst offset is
-not known and the committed configuration is fed at offset 0, 0 for now.
+1.5343%. One more offset was judged the same way on run 24, a shift of one
+pitch east (offset 4/4, 0), where every bump has the other net:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1167 s
+         drop/VDD 1.888 % (at most 3), 13.2 mV at clkbuf_leaf_27_clk (3.888, 9.99)
+         drop/VSS 1.3699 % (at most 3), 9.59 mV at u_corner_turn.gen_bank[4].u_bank.u_ram (69.196, 22.944)
+
+A run at offset 2/4, 2/4 was stopped unfinished to leave the machine to the
+release run. The other 30 offsets have not been judged, so the worst offset
+is not known, and the committed configuration is fed at offset 0, 0 for now,
+which is not the worst of the two judged (``VDD`` is 0.33 points worse one
+pitch east, with the south-west corner under a ``VSS`` bump).
 
 What is open
 ------------
