@@ -1221,3 +1221,29 @@ Not checked for the new revisions
 No chip-level flow has read these views. The models use the same
 typical-only SRAM views as the base's, so any arc through an SRAM is an
 estimate.
+
+Smaller-outline derivative (in work)
+------------------------------------
+
+The derivative ``imphal_cfi_dense`` (run 24, ``runs/18_dense.rst``) is not
+part of a release: its whole sign-off run and the drop at all 32 bump
+alignments are still to be made. Its views in ``views/dense`` are those of
+run 24 and have not been judged by sign-off. What differs from the base's:
+
+* Outline: die 231.12 x 115.56 um, core 228.96 x 113.40 um (420 rows), the
+  same 1.08 um margin. Function, clocks, modes, port names, budgets, pin
+  sides and pin order are those of the metal-only change.
+* Pin positions: the ingress group lies as in the base, from x = 9.996 to
+  89.484 um on the north edge. The egress group keeps its 0.432 um pitch and
+  runs from x = 121.404 to 181.020 um (125.004 um at the start in the base),
+  ending 50.1 um from the north-east corner, and 221.020 um after the change
+  order's 40 um shift. The west-edge pins are placed by the same script in
+  the smaller height.
+* Bump assumption: the same 40.95 um checkerboard of micro-bumps with 16 um
+  pads on the M9 straps, but the die is 5.64 by 2.82 pitches, so slices in
+  the chip's array see the grid at different offsets. The drop is to be
+  judged at 32 offsets (two pitches in x and one in y, quarter-pitch steps);
+  so far it is 1.55% ``VDD`` and 1.54% ``VSS`` at the base's alignment and
+  1.89% and 1.37% one pitch east (limit 3%), and the configuration is fed at
+  the base's alignment.
+
