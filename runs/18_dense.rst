@@ -1,5 +1,5 @@
 Run 24: the smaller-outline derivative, first layout (open)
-==========================================================
+===========================================================
 
 The derivative ``imphal_cfi_dense`` is the block in a smaller slot of the
 chip, 231.12 x 115.56 um (26,708.2 um2, 11.5% below the base), with the
