@@ -1243,7 +1243,7 @@ run 24 and have not been judged by sign-off. What differs from the base's:
   pads on the M9 straps, but the die is 5.64 by 2.82 pitches, so slices in
   the chip's array see the grid at different offsets. The drop is to be
   judged at 32 offsets (two pitches in x and one in y, quarter-pitch steps);
-  so far it is 1.55% ``VDD`` and 1.54% ``VSS`` at the base's alignment and
-  1.89% and 1.37% one pitch east (limit 3%), and the configuration is fed at
-  the base's alignment.
+  so far it is 1.55% ``VDD`` and 1.54% ``VSS`` at the base's alignment,
+  1.89% and 1.37% one pitch east and 1.50% and 1.30% half a pitch east and
+  north (limit 3%), and the configuration is fed at the base's alignment.
 

@@ -191,11 +191,20 @@ pitch east (offset 4/4, 0), where every bump has the other net:
          drop/VDD 1.888 % (at most 3), 13.2 mV at clkbuf_leaf_27_clk (3.888, 9.99)
          drop/VSS 1.3699 % (at most 3), 9.59 mV at u_corner_turn.gen_bank[4].u_bank.u_ram (69.196, 22.944)
 
-A run at offset 2/4, 2/4 was stopped unfinished to leave the machine to the
-release run. The other 30 offsets have not been judged, so the worst offset
-is not known, and the committed configuration is fed at offset 0, 0 for now,
-which is not the worst of the two judged (``VDD`` is 0.33 points worse one
-pitch east, with the south-west corner under a ``VSS`` bump).
+A first run at offset 2/4, 2/4 was stopped unfinished to leave the machine
+to the release run; run again, it gave, with 48 ``VDD`` and 53 ``VSS``
+source points (the pads then fall between rows of the grid's old places):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1333 s
+         drop/VDD 1.4971 % (at most 3), 10.5 mV at clkbuf_leaf_16_clk (75.006, 43.47)
+         drop/VSS 1.3017 % (at most 3), 9.11 mV at gen_lane[1].u_lane.u_spectrum_ram.u_ram (222.721, 30.816)
+
+The other 29 offsets have not been judged, so the worst offset is not known,
+and the committed configuration is fed at offset 0, 0 for now, which is not
+the worst of the three judged (``VDD`` is 0.33 points worse one pitch east,
+with the south-west corner under a ``VSS`` bump).
 
 What is open
 ------------
