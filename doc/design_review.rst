@@ -337,5 +337,5 @@ what has been run so far.
      - 32 offsets over two pitches in x and one in y, each by sign-off's own
        ``ir`` check with its own output folder; the committed configuration
        at the worst.
-     - not yet: ``make dense-ir-sweep`` is written, and three offsets have
+     - not yet: ``make dense-ir-sweep`` is written, and four offsets have
        been judged (``runs/18_dense.rst``)

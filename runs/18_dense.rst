@@ -201,9 +201,12 @@ source points (the pads then fall between rows of the grid's old places):
          drop/VDD 1.4971 % (at most 3), 10.5 mV at clkbuf_leaf_16_clk (75.006, 43.47)
          drop/VSS 1.3017 % (at most 3), 9.11 mV at gen_lane[1].u_lane.u_spectrum_ram.u_ram (222.721, 30.816)
 
-The other 29 offsets have not been judged, so the worst offset is not known,
+At offset 6/4, 2/4 (50 ``VDD`` and 52 ``VSS`` points) the same check gave
+1.3713% ``VDD`` at ``gen_lane[1]``'s SRAM and 1.276% ``VSS`` (1,400 s).
+
+The other 28 offsets have not been judged, so the worst offset is not known,
 and the committed configuration is fed at offset 0, 0 for now, which is not
-the worst of the three judged (``VDD`` is 0.33 points worse one pitch east,
+the worst of the four judged (``VDD`` is 0.33 points worse one pitch east,
 with the south-west corner under a ``VSS`` bump).
 
 What is open
