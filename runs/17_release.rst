@@ -146,3 +146,9 @@ What was not run: the DRC deck covers 65 of the die's 325 windows in each
 whole run, and no other draw was made in this run (the draws on run 23 are in
 ``runs/16_metal_trim.rst``). The smaller-outline derivative is not part of
 ``make signoff`` or of this release.
+
+The GDS sums of runs 17 to 20 in ``runs/release_sums.txt`` are those of
+release 1.2 (``runs/14_release.rst``); their DEF sums, and both sums of runs
+21 and 23, were written by ``make release-sums-record`` from this machine's
+build of commit ``5c20c4e``, whose GDS files had those same sums and whose
+runs 21 and 23 are the recorded ones.
