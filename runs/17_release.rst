@@ -149,6 +149,6 @@ whole run, and no other draw was made in this run (the draws on run 23 are in
 
 The GDS sums of runs 17 to 20 in ``runs/release_sums.txt`` are those of
 release 1.2 (``runs/14_release.rst``); their DEF sums, and both sums of runs
-21 and 23, were written by ``make release-sums-record`` from this machine's
-build of commit ``5c20c4e``, whose GDS files had those same sums and whose
-runs 21 and 23 are the recorded ones.
+21 and 23, were written by ``make release-sums-record`` from the build in which runs
+21 and 23 were recorded (committed in ``5c20c4e``), whose GDS files of runs
+17 to 20 had those same sums.
