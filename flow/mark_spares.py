@@ -1,4 +1,10 @@
-"""Mark the spare-cell clusters on a layout picture from flow/picture.tcl."""
+"""Mark the spare-cell clusters on a layout picture from flow/picture.tcl.
+
+  mark_spares.py IMAGE SPARES TARGET TITLE [USED_REPORT] [--regions REGIONS]
+
+REGIONS (from scripts/floorplan_regions.py) adds the floorplan's regions,
+outlined in cyan with their names.
+"""
 import subprocess
 import sys
 from collections import defaultdict
@@ -7,6 +13,7 @@ WIDTH = 800
 PAD = 3
 STRIP = 26
 MARK = "#ffff00"
+REGION = "#00e5ff"
 UNUSED = "#b4b4b4"
 # The layout is darkened by this share so that the marks stand out
 DIM = "40%"
@@ -29,7 +36,16 @@ def read_used(path):
         return {line.split()[column] for line in handle if line.strip()}
 
 
-def main(image, spares, target, title, used_report=None):
+def read_regions(path):
+    regions = []
+    with open(path) as handle:
+        for line in handle:
+            name, *box = line.split()
+            regions.append((name.replace("_", " "), [float(word) for word in box]))
+    return regions
+
+
+def main(image, spares, target, title, used_report=None, regions=None):
     area, clusters = read_spares(spares)
     x0, y0, x1, y1 = area
     width, height = (int(word) for word in subprocess.check_output(
@@ -59,6 +75,13 @@ def main(image, spares, target, title, used_report=None):
                     % ((colour, stroke) + pixels(bound)))
         if taken:
             in_use += 1
+    if regions:
+        for name, box in regions:
+            left, top, right, bottom = pixels(box)
+            draw.append("stroke %s stroke-width 2 fill none rectangle %.1f,%.1f %.1f,%.1f"
+                        % (REGION, left + PAD, top + PAD, right - PAD, bottom - PAD))
+            draw.append("stroke none fill %s font %s font-size 13 text %.1f,%.1f '%s'"
+                        % (REGION, FONT, left + PAD + 4, top + PAD + 15, name))
     missing = used - {name for cells in clusters.values() for name, _ in cells}
     if missing:
         sys.exit("mark_spares: not in the layout: " + " ".join(sorted(missing)))
@@ -70,6 +93,9 @@ def main(image, spares, target, title, used_report=None):
                   (UNUSED, "grey: the %d unused clusters" % (count - in_use))]
     else:
         legend = [(MARK, "yellow: the %d spare-cell clusters (%d cells each)" % (count, size))]
+
+    if regions:
+        legend.append((REGION, "cyan: %d regions" % len(regions)))
 
     # Legend strip under the layout: the title, then a swatch and its text per colour
     strip = ["(", "-background", "black", "-fill", "white", "-font", FONT, "-pointsize", "13",
@@ -89,4 +115,10 @@ def main(image, spares, target, title, used_report=None):
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:])
+    arguments = sys.argv[1:]
+    region_file = None
+    if "--regions" in arguments:
+        index = arguments.index("--regions")
+        region_file = arguments[index + 1]
+        del arguments[index:index + 2]
+    main(*arguments, regions=read_regions(region_file) if region_file else None)

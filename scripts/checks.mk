@@ -56,7 +56,7 @@ check-selftest: $(LAST_NETLIST)
 
 # CI: each step runs even when an earlier one failed
 CI_STEPS ?= signoff-rtl ci-flow signoff-early check-floorplan check-slvt equivalence check-selftest \
-            xreset ci-scan-shift grade-ci-flow spare-ci-flow metal-bench
+            xreset ci-scan-shift grade-ci-flow spare-ci-flow dense-ci-flow metal-bench
 
 # Scan shift through every chain of the last netlist that CI routes
 .PHONY: ci-scan-shift
@@ -65,14 +65,15 @@ ci-scan-shift: $(LAST_NETLIST)
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-# Every level to GDS for the six revisions, their whole sign-off runs two
-# side by side, then the project's own checks. Four at once ran out of the
+# Every level to GDS for the six revisions and the smaller-outline
+# derivative, their whole sign-off runs two side by side (the derivative's
+# alone), then the project's own checks. Four at once ran out of the
 # machine's 47 GB, since a run of a change order holds two layouts in memory
 # for its frozen check. Under make signoff each whole run applies the release
 # bars, so an item of signoff/pending fails it.
-SIGNOFF_STEPS ?= grade-build grade-eco-build spare-build metal-build \
+SIGNOFF_STEPS ?= grade-build grade-eco-build spare-build metal-build dense-build \
                  signoff-whole+eco-signoff-whole grade-signoff-whole+grade-eco-signoff-whole \
-                 spare-signoff-whole+metal-signoff-whole \
+                 spare-signoff-whole+metal-signoff-whole dense-signoff-whole \
                  xreset scan-shift signoff-floorplan signoff-slvt \
                  clock-report clock-report-selftest hold-table hold-table-selftest \
                  eco-check eco-check-selftest eco-equivalence eco-floorplan eco-floorplan-selftest \
@@ -84,6 +85,8 @@ SIGNOFF_STEPS ?= grade-build grade-eco-build spare-build metal-build \
                  spare-hold-table spare-scan-shift spare-signoff-equivalence \
                  metal-timing metal-floorplan metal-slvt metal-clock-report metal-hold-table \
                  metal-scan-shift metal-xreset metal-bench metal-bench-selftest metal-equivalence \
+                 dense-signoff-floorplan dense-floorplan-selftest dense-signoff-slvt dense-clock-report \
+                 dense-hold-table dense-scan-shift dense-xreset dense-bench dense-signoff-equivalence \
                  release-sums release-sums-selftest
 SIGNOFF_BARS ?=
 .PHONY: signoff signoff-whole signoff-floorplan signoff-slvt grade-eco-build
@@ -129,7 +132,7 @@ grade-eco-build:
 signoff-equivalence:
 	$(MAKE) --no-print-directory equivalence LAST_STAGE=final
 
-# The six revisions' layouts against the sums that their recorded runs wrote
+# The seven revisions' layouts against the sums that their recorded runs wrote
 # (runs/release_sums.txt, written by make release-sums-record from a build
 # whose runs were recorded). The selftest damages one sum in a copy and
 # expects the comparison to fail.
@@ -138,7 +141,8 @@ RELEASE_SUMS_FILES = build/$(DESIGN)/final.def build/$(DESIGN)/final.gds \
                      build/$(DESIGN)_1200/final.def build/$(DESIGN)_1200/final.gds \
                      build/$(DESIGN)_1200_eco/eco.def build/$(DESIGN)_1200_eco/eco.gds \
                      build/$(DESIGN)_spare/final.def build/$(DESIGN)_spare/final.gds \
-                     build/$(DESIGN)_metal/metal.def build/$(DESIGN)_metal/metal.gds
+                     build/$(DESIGN)_metal/metal.def build/$(DESIGN)_metal/metal.gds \
+                     build/$(DESIGN)_dense/final.def build/$(DESIGN)_dense/final.gds
 .PHONY: release-sums release-sums-selftest release-sums-record
 release-sums:
 	sha256sum --strict -c runs/release_sums.txt
@@ -165,7 +169,8 @@ dense-build:
 DENSE_IR_PARALLEL ?= 4
 DENSE_IR_CORES    ?= 3
 dense-ir-sweep:
-	scripts/dense_ir_sweep.sh $(DENSE_IR_PARALLEL) $(DENSE_IR_CORES) | tee build/dense_ir_sweep.txt
+	scripts/dense_ir_sweep.sh $(DENSE_IR_PARALLEL) $(DENSE_IR_CORES) > build/dense_ir_sweep.txt; \
+	  status=$$?; cat build/dense_ir_sweep.txt; exit $$status
 
 # The derivative's start passes only against its own target: held to the
 # base's 62%, or to a ceiling below its start, the check must fail
@@ -184,3 +189,34 @@ dense-floorplan-selftest:
 
 dense-%:
 	$(MAKE) --no-print-directory DENSE=1 $*
+
+# Regions of the final layout against the area they need at the placement
+# density, and the wiring demand of the first global route
+# (flow/congestion_map.tcl) per gcell, drawn as a map, with the overflow
+REGIONS_DENSITY ?= $(shell sed -n 's/^set place(density) *\([0-9.]*\).*/\1/p' $(if $(filter 1,$(DENSE)),flow/dense.tcl,flow/settings.tcl))
+.PHONY: floorplan-regions
+floorplan-regions:
+	@mkdir -p $(BUILD)/congestion
+	CONGESTION_OUT=$(BUILD)/congestion $(PNR_RUN) flow/congestion_map.tcl > $(BUILD)/logs/congestion_map.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/congestion_map.log; echo "floorplan-regions: FAIL, global route"; exit 1; }
+	python3 scripts/floorplan_regions.py $(BUILD)/final.def $(REGIONS_DENSITY) $(BUILD)/congestion/segments.txt \
+	  $(BUILD)/congestion/regions $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	python3 scripts/demand_map.py $(BUILD)/congestion/regions_demand.csv $(BUILD)/congestion/regions_regions.txt \
+	  $(BUILD)/congestion/demand.png
+	@echo "floorplan-regions: $$(cat $(BUILD)/congestion/congestion.rpt 2>/dev/null | grep -c 'violation type') overflowed gcell edges at the first global route"
+
+# Picture of the derivative for the documents, with its regions and spare
+# clusters marked, and its congestion map beside run 21's
+DENSE_BUILD = build/$(DESIGN)_dense
+.PHONY: dense-picture
+dense-picture:
+	$(MAKE) --no-print-directory DENSE=1 floorplan-regions
+	$(MAKE) --no-print-directory SPARES=1 floorplan-regions
+	@mkdir -p $(DENSE_BUILD)/images
+	FLOW_BUILD=$(DENSE_BUILD) PICTURE_STAGE=final PICTURE_SPARES=1 $(VIEWER_RUN) flow/picture.tcl \
+	  > $(DENSE_BUILD)/logs/picture_final_spares.log 2>&1
+	python3 flow/mark_spares.py $(DENSE_BUILD)/images/final.png $(DENSE_BUILD)/images/final_spares.txt \
+	  doc/images/layout_dense.png "Run 24, smaller-outline derivative" \
+	  --regions $(DENSE_BUILD)/congestion/regions_regions.txt
+	convert $(DENSE_BUILD)/congestion/demand.png -resize 800x -colors 128 doc/images/congestion_dense.png
+	convert build/$(DESIGN)_spare/congestion/demand.png -resize 800x -colors 128 doc/images/congestion_spare.png

@@ -22,9 +22,21 @@ for y in 0 1 2 3; do
   done
 done
 
+def_sum=$(sha256sum "$def" | cut -d' ' -f1)
+
+# An offset is run again unless its finished report read this DEF and its
+# configuration is byte for byte the one written now
 run_one() {
   local x=$1 y=$2 name="x$1_y$2"
-  python3 scripts/dense_bumps.py "$def" "$config" "$out/$name.toml" "$x" "$y" > "$out/$name.bumps.log" 2>&1 || return 1
+  python3 scripts/dense_bumps.py "$def" "$config" "$out/$name.new.toml" "$x" "$y" > "$out/$name.bumps.log" 2>&1 || return 1
+  if cmp -s "$out/$name.new.toml" "$out/$name.toml" && [[ -f $out/$name/report.json ]] &&
+     python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); sys.exit(0 if r["inputs"].get(sys.argv[2]) == sys.argv[3] and "ir" in r["checks"] else 1)' \
+       "$out/$name/report.json" "$def" "$def_sum"; then
+    rm -f "$out/$name.new.toml"
+    echo "$name: finished report of this DEF and configuration kept" > "$out/$name.log"
+    return 0
+  fi
+  mv "$out/$name.new.toml" "$out/$name.toml"
   signoff run "$out/$name.toml" -j "$cores" --only ir --out "$out/$name" > "$out/$name.log" 2>&1
 }
 
