@@ -88,9 +88,10 @@ built = "build/imphal_cfi_dense/views/imphal_cfi_*.lib"
 # each 16 um pad on the M9 straps of its net wholly under it, sampled at the
 # pad's centre and 6 um either side (scripts/dense_bumps.py). The derivative's
 # die is not a whole number of pitches, so the grid meets slices at different
-# offsets. These sources are those of the base's alignment (offset 0, 0); the
-# sweep over the 32 offsets (make dense-ir-sweep) that is to choose the worst
-# has not been run (runs/18_dense.rst).
+# offsets. These sources are those of the worst of the 32 offsets that
+# make dense-ir-sweep judged on run 24 with sign-off's ir check: 5/4 pitch
+# east, 0 north, 57 VDD and 63 VSS points, 2.127% VDD and 1.427% VSS
+# (runs/18_dense.rst, runs/dense_ir_sweep_run24.txt).
 [power]
-sources.VDD = [["M9", 15.93, 14.475], ["M9", 15.93, 20.475], ["M9", 15.93, 26.475], ["M9", 21.33, 14.475], ["M9", 21.33, 20.475], ["M9", 21.33, 26.475], ["M9", 26.73, 14.475], ["M9", 26.73, 20.475], ["M9", 26.73, 26.475], ["M9", 15.93, 96.375], ["M9", 15.93, 102.375], ["M9", 15.93, 108.375], ["M9", 21.33, 96.375], ["M9", 21.33, 102.375], ["M9", 21.33, 108.375], ["M9", 26.73, 96.375], ["M9", 26.73, 102.375], ["M9", 26.73, 108.375], ["M9", 59.13, 55.425], ["M9", 59.13, 61.425], ["M9", 59.13, 67.425], ["M9", 64.53, 55.425], ["M9", 64.53, 61.425], ["M9", 64.53, 67.425], ["M9", 96.93, 14.475], ["M9", 96.93, 20.475], ["M9", 96.93, 26.475], ["M9", 102.33, 14.475], ["M9", 102.33, 20.475], ["M9", 102.33, 26.475], ["M9", 107.73, 14.475], ["M9", 107.73, 20.475], ["M9", 107.73, 26.475], ["M9", 96.93, 96.375], ["M9", 96.93, 102.375], ["M9", 96.93, 108.375], ["M9", 102.33, 96.375], ["M9", 102.33, 102.375], ["M9", 102.33, 108.375], ["M9", 107.73, 96.375], ["M9", 107.73, 102.375], ["M9", 107.73, 108.375], ["M9", 140.13, 55.425], ["M9", 140.13, 61.425], ["M9", 140.13, 67.425], ["M9", 145.53, 55.425], ["M9", 145.53, 61.425], ["M9", 145.53, 67.425], ["M9", 177.93, 14.475], ["M9", 177.93, 20.475], ["M9", 177.93, 26.475], ["M9", 183.33, 14.475], ["M9", 183.33, 20.475], ["M9", 183.33, 26.475], ["M9", 188.73, 14.475], ["M9", 188.73, 20.475], ["M9", 188.73, 26.475], ["M9", 177.93, 96.375], ["M9", 177.93, 102.375], ["M9", 177.93, 108.375], ["M9", 183.33, 96.375], ["M9", 183.33, 102.375], ["M9", 183.33, 108.375], ["M9", 188.73, 96.375], ["M9", 188.73, 102.375], ["M9", 188.73, 108.375], ["M9", 221.13, 55.425], ["M9", 221.13, 61.425], ["M9", 221.13, 67.425], ["M9", 226.53, 55.425], ["M9", 226.53, 61.425], ["M9", 226.53, 67.425]]
-sources.VSS = [["M9", 18.63, 55.425], ["M9", 18.63, 61.425], ["M9", 18.63, 67.425], ["M9", 24.03, 55.425], ["M9", 24.03, 61.425], ["M9", 24.03, 67.425], ["M9", 56.43, 14.475], ["M9", 56.43, 20.475], ["M9", 56.43, 26.475], ["M9", 61.83, 14.475], ["M9", 61.83, 20.475], ["M9", 61.83, 26.475], ["M9", 67.23, 14.475], ["M9", 67.23, 20.475], ["M9", 67.23, 26.475], ["M9", 56.43, 96.375], ["M9", 56.43, 102.375], ["M9", 56.43, 108.375], ["M9", 61.83, 96.375], ["M9", 61.83, 102.375], ["M9", 61.83, 108.375], ["M9", 67.23, 96.375], ["M9", 67.23, 102.375], ["M9", 67.23, 108.375], ["M9", 99.63, 55.425], ["M9", 99.63, 61.425], ["M9", 99.63, 67.425], ["M9", 105.03, 55.425], ["M9", 105.03, 61.425], ["M9", 105.03, 67.425], ["M9", 137.43, 14.475], ["M9", 137.43, 20.475], ["M9", 137.43, 26.475], ["M9", 142.83, 14.475], ["M9", 142.83, 20.475], ["M9", 142.83, 26.475], ["M9", 148.23, 14.475], ["M9", 148.23, 20.475], ["M9", 148.23, 26.475], ["M9", 137.43, 96.375], ["M9", 137.43, 102.375], ["M9", 137.43, 108.375], ["M9", 142.83, 96.375], ["M9", 142.83, 102.375], ["M9", 142.83, 108.375], ["M9", 148.23, 96.375], ["M9", 148.23, 102.375], ["M9", 148.23, 108.375], ["M9", 180.63, 55.425], ["M9", 180.63, 61.425], ["M9", 180.63, 67.425], ["M9", 186.03, 55.425], ["M9", 186.03, 61.425], ["M9", 186.03, 67.425], ["M9", 191.43, 55.425], ["M9", 191.43, 61.425], ["M9", 191.43, 67.425], ["M9", 218.43, 14.475], ["M9", 218.43, 20.475], ["M9", 218.43, 26.475], ["M9", 223.83, 14.475], ["M9", 223.83, 20.475], ["M9", 223.83, 26.475], ["M9", 229.23, 14.475], ["M9", 229.23, 20.475], ["M9", 229.23, 26.475], ["M9", 218.43, 96.375], ["M9", 218.43, 102.375], ["M9", 218.43, 108.375], ["M9", 223.83, 96.375], ["M9", 223.83, 102.375], ["M9", 223.83, 108.375], ["M9", 229.23, 96.375], ["M9", 229.23, 102.375], ["M9", 229.23, 108.375]]
+sources.VDD = [["M9", 26.73, 55.425], ["M9", 26.73, 61.425], ["M9", 26.73, 67.425], ["M9", 32.13, 55.425], ["M9", 32.13, 61.425], ["M9", 32.13, 67.425], ["M9", 37.53, 55.425], ["M9", 37.53, 61.425], ["M9", 37.53, 67.425], ["M9", 64.53, 14.475], ["M9", 64.53, 20.475], ["M9", 64.53, 26.475], ["M9", 69.93, 14.475], ["M9", 69.93, 20.475], ["M9", 69.93, 26.475], ["M9", 75.33, 14.475], ["M9", 75.33, 20.475], ["M9", 75.33, 26.475], ["M9", 64.53, 96.375], ["M9", 64.53, 102.375], ["M9", 64.53, 108.375], ["M9", 69.93, 96.375], ["M9", 69.93, 102.375], ["M9", 69.93, 108.375], ["M9", 75.33, 96.375], ["M9", 75.33, 102.375], ["M9", 75.33, 108.375], ["M9", 107.73, 55.425], ["M9", 107.73, 61.425], ["M9", 107.73, 67.425], ["M9", 113.13, 55.425], ["M9", 113.13, 61.425], ["M9", 113.13, 67.425], ["M9", 118.53, 55.425], ["M9", 118.53, 61.425], ["M9", 118.53, 67.425], ["M9", 150.93, 14.475], ["M9", 150.93, 20.475], ["M9", 150.93, 26.475], ["M9", 156.33, 14.475], ["M9", 156.33, 20.475], ["M9", 156.33, 26.475], ["M9", 150.93, 96.375], ["M9", 150.93, 102.375], ["M9", 150.93, 108.375], ["M9", 156.33, 96.375], ["M9", 156.33, 102.375], ["M9", 156.33, 108.375], ["M9", 188.73, 55.425], ["M9", 188.73, 61.425], ["M9", 188.73, 67.425], ["M9", 194.13, 55.425], ["M9", 194.13, 61.425], ["M9", 194.13, 67.425], ["M9", 199.53, 55.425], ["M9", 199.53, 61.425], ["M9", 199.53, 67.425]]
+sources.VSS = [["M9", 24.03, 14.475], ["M9", 24.03, 20.475], ["M9", 24.03, 26.475], ["M9", 29.43, 14.475], ["M9", 29.43, 20.475], ["M9", 29.43, 26.475], ["M9", 34.83, 14.475], ["M9", 34.83, 20.475], ["M9", 34.83, 26.475], ["M9", 24.03, 96.375], ["M9", 24.03, 102.375], ["M9", 24.03, 108.375], ["M9", 29.43, 96.375], ["M9", 29.43, 102.375], ["M9", 29.43, 108.375], ["M9", 34.83, 96.375], ["M9", 34.83, 102.375], ["M9", 34.83, 108.375], ["M9", 67.23, 55.425], ["M9", 67.23, 61.425], ["M9", 67.23, 67.425], ["M9", 72.63, 55.425], ["M9", 72.63, 61.425], ["M9", 72.63, 67.425], ["M9", 78.03, 55.425], ["M9", 78.03, 61.425], ["M9", 78.03, 67.425], ["M9", 110.43, 14.475], ["M9", 110.43, 20.475], ["M9", 110.43, 26.475], ["M9", 115.83, 14.475], ["M9", 115.83, 20.475], ["M9", 115.83, 26.475], ["M9", 110.43, 96.375], ["M9", 110.43, 102.375], ["M9", 110.43, 108.375], ["M9", 115.83, 96.375], ["M9", 115.83, 102.375], ["M9", 115.83, 108.375], ["M9", 148.23, 55.425], ["M9", 148.23, 61.425], ["M9", 148.23, 67.425], ["M9", 153.63, 55.425], ["M9", 153.63, 61.425], ["M9", 153.63, 67.425], ["M9", 159.03, 55.425], ["M9", 159.03, 61.425], ["M9", 159.03, 67.425], ["M9", 191.43, 14.475], ["M9", 191.43, 20.475], ["M9", 191.43, 26.475], ["M9", 196.83, 14.475], ["M9", 196.83, 20.475], ["M9", 196.83, 26.475], ["M9", 191.43, 96.375], ["M9", 191.43, 102.375], ["M9", 191.43, 108.375], ["M9", 196.83, 96.375], ["M9", 196.83, 102.375], ["M9", 196.83, 108.375], ["M9", 229.23, 55.425], ["M9", 229.23, 61.425], ["M9", 229.23, 67.425]]
