@@ -435,8 +435,12 @@ placement density of 68%.
      - north, under the egress pins at x 125 to 185 um
      - results return north
    * - Ring node, sequencer, reset synchronizers
-     - along the west edge
-     - next to the west pins
+     - planned along the west edge. The placer has no fences: in run 21 the
+       ring's registers lie in the north-centre beside the configuration
+       synchronizer (median x 122 um), the reset synchronizers at x 110 um
+       in the bank field's east channel
+     - next to the west pins; the ring's ports take 4.5 ns, so its place
+       does not bind
 
 Macros are mirrored as the floorplan needs (R0, MX, MY, R180), never turned by
 90 degrees, which would put their M4 pins across the layer's direction. They
@@ -761,6 +765,130 @@ on a path from the last FFT stage into the power unit, and +11.0 ps of hold at
 FF. The skew on ``clk`` is 25.9 ps at SS and the least SRAM lead 52.0 ps at
 FF. The later levers were not needed, so the SLVT share stays 0% in every
 unit. The run record is ``runs/11_speed_grade.rst``.
+
+Smaller-outline derivative
+--------------------------
+
+The derivative ``imphal_cfi_dense`` is the block in a smaller slot of the
+chip, for the next full-mask tapeout. It carries the metal-only change's
+function (``ID`` reads ``0x43464902``, ``TILES_DROPPED`` stops at 65,535),
+built from a patched copy of the frozen RTL by the fixed patches in
+``eco/dense/``, and the spare cells of the spare-cell revision. Clocks,
+modes, port names, port budgets, pin sides, pin order, layers, the power
+grid's straps and every target of the base stay as they are. ``make
+DENSE=1`` builds it in ``build/imphal_cfi_dense``; ``flow/dense.mk`` and
+``flow/dense.tcl`` hold all that differs, and only this build reads them.
+
+Outline
+~~~~~~~
+
+The slot is sized at 70% of the frozen netlist by the formula of the
+base's outline: (12,166 + 5,983) / 0.70 = 25,927 um2, rounded up to whole
+rows and sites, is a core of 228.96 x 113.40 um (420 rows, 25,964 um2)
+in a die of 231.12 x 115.56 um (26,708.2 um2, 11.5% below the base's
+30,184 um2), still 2:1 with the long side north. It is fixed as the chip's
+floorplan fixes a slot. The patched RTL synthesizes to 84,260 cells and
+12,485.6 um2 at scan size (``runs/18_dense.rst`` explains the 3,399 extra
+cells by unit), so the derivative starts at 71.1% of its core, against a
+ceiling of 72% that the floorplan check takes from the derivative's make
+target alone. Placement runs at a density of 0.75 (the base's 0.68 lies
+below the start).
+
+Floorplan
+~~~~~~~~~
+
+The data flow is the base's, so are the regions, placed into the smaller
+core by the same scripts' queries (``flow/macros.tcl``, ``flow/pins.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place in the derivative
+     - Against the base
+   * - 16 banks
+     - south-west, x 7.1 to 122.8 um, y 2.2 to 86.3 um, two rows of
+       eight in facing pairs with 12.1 um channels, the pairs back to back
+     - the same place; the bank field is 84 um of the core's 113.4 um
+   * - Ingress pins, input flops, whitener
+     - the north strip above the bank field (28.2 um tall, 35.5 um in the
+       base) and down the channels
+     - 63% of the whitener's cell area in the strip and 37% in the channels
+       (71% and 29% in run 21)
+   * - Spectral engine and register file
+     - south-centre, register file at x 132.9 um against the south edge,
+       the engine between it and the lanes and under the lane SRAMs
+     - the same, in a centre 35.4 um wide (46.3 um in the base)
+   * - Lanes and their SRAMs
+     - east, SRAMs at x 158.2 um (two) and 215.4 um
+     - at 169.1 and 230.0 um in the base
+   * - Integrator and egress
+     - north-centre and east of it, under the egress pins (x 121.4 to
+       181.0 um); the integrator's cells at a median of (167.5, 87.5) um
+     - (165.8, 108.0) um in run 21: 20 um further south, in the shorter
+       core
+   * - Ring node, sequencer, reset synchronizers
+     - the pins on the west edge; the ring's and the configuration
+       synchronizer's registers in the north-centre (median x 125 um), the
+       sequencer above the register file, the reset synchronizers at the
+       west edge (x 3 to 4 um)
+     - the ring as in run 21 (median x 122 um); the reset synchronizers lay
+       at x 110 um there
+
+The egress group keeps its 0.432 um pitch and starts at x = 121.404 um, so
+that it ends 50.1 um from the north-east corner, and 10.1 um from it after
+the change order's 40 um shift. Ingress, the west-edge pins and the power
+grid's pitches are the base's.
+
+Each region's area against what it needs at the placement density, on the
+final layout of run 24 (``make dense-floorplan-regions``, cells counted by
+their centre, fillers left out; free area is the region's core area less
+its macros):
+
+.. code-block:: text
+
+   region       box (um)                   free um2  cells um2   used  need at 0.75  need/free
+   north strip  1.1 86.3 122.8 114.5         3432.1     2554.1  74.4%       3405.4      99.2%
+   bank field   1.1 1.1 122.8 86.3           4751.4     2356.9  49.6%       3142.5      66.1%
+   centre       122.8 1.1 158.2 114.5        3909.9     2753.8  70.4%       3671.8      93.9%
+   east         158.2 1.1 230.0 114.5        7887.2     5795.1  73.5%       7726.7      98.0%
+   core                                     19980.7    13459.8  67.4%      17946.5      89.8%
+
+The north strip is the fullest region: it holds 74.4% against the density
+of 75%, and the placer moved the rest of the whitener into the channels,
+where the bank field still has a third of its free area left. The first
+global route overflowed 10 gcell edges by one track each, all horizontal,
+in the strip's south rows and at the mouths of the channels under it; after
+the route stage's repair 2 were left, and detailed routing ended with 0
+rule faults.
+
+Supply
+~~~~~~
+
+The base's die is exactly six by three bump pitches of 40.95 um, so every
+slice sees its bumps in the same place. The derivative's die is 5.64 by
+2.82 pitches, so the slices of the chip's array see the bump grid at
+different offsets. The bumps alternate ``VDD`` and ``VSS`` in a
+checkerboard, so the pattern repeats after two pitches in x, and after one
+pitch in y with the nets swapped, which the two pitches in x then cover:
+32 offsets in quarter-pitch steps (0 to 7/4 of a pitch east, 0 to 3/4
+north) cover every alignment to within an eighth of a pitch.
+``scripts/dense_bumps.py`` writes the source points for an offset by the
+rule that gave the base's (each 16 um pad on the M9 straps of its net
+wholly under it, at the pad's centre and 6 um either side; at offset 0 it
+gives the base's 75 points a net exactly), and sign-off's own ``ir`` check
+judges each (``make dense-ir-sweep``). The grid's straps are the base's.
+
+On run 24 the sweep (``runs/dense_ir_sweep_run24.txt``) gave, over the 32
+offsets, 1.29% to 2.13% drop on ``VDD`` and 1.17% to 1.86% on ``VSS``, every
+offset within the 3% limit. The worst is 5/4 of a pitch east and 0 north:
+2.127% ``VDD`` (14.9 mV at a clock buffer at (3.9, 10.0) um in the
+south-west corner, where the nearest of its 57 ``VDD`` points lies 23 um
+east and 45 um north of it) and 1.427% ``VSS``; the worst ``VSS`` is
+1.857%, at 1/4, 1/4, under bank 0. The committed configuration
+``signoff/imphal_cfi_dense.toml`` is fed at that worst offset, so its whole
+sign-off run judges the drop there. The base, at its one alignment, has
+1.85% and 1.54% (run 17), and 1.67% and 1.54% (run 21).
 
 RTL freeze
 ----------
