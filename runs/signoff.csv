@@ -48,6 +48,22 @@ imphal_cfi_1200_eco,setup_slack_ns,0.020344
 imphal_cfi_1200_eco,synth_cells,86308
 imphal_cfi_1200_eco,timed_endpoints,50318
 imphal_cfi_1200_eco,wire_length_um,549488
+imphal_cfi_dense,bench_gate_cycles,613
+imphal_cfi_dense,bench_lanes,3
+imphal_cfi_dense,cell_area_um2,13304.2
+imphal_cfi_dense,core_area_um2,25964.1
+imphal_cfi_dense,die_area_um2,26708.2
+imphal_cfi_dense,excepted_endpoints,3436
+imphal_cfi_dense,exceptions,20
+imphal_cfi_dense,gate_interval_product,1836
+imphal_cfi_dense,hold_slack_ns,0.010884
+imphal_cfi_dense,max_delays_ns,0.9
+imphal_cfi_dense,period_ns,0.9
+imphal_cfi_dense,power_mw,128.404
+imphal_cfi_dense,setup_slack_ns,0.026436
+imphal_cfi_dense,synth_cells,84260
+imphal_cfi_dense,timed_endpoints,50318
+imphal_cfi_dense,wire_length_um,536077
 imphal_cfi_eco,bench_gate_cycles,613
 imphal_cfi_eco,bench_lanes,3
 imphal_cfi_eco,cell_area_um2,12734
