@@ -71,11 +71,16 @@ Records
   windows that hold the change's wiring
 * ``17_release.rst``: release 1.3, ``make signoff`` from a clean clone of the
   six revisions with the release bars
-* ``18_dense.rst``: the smaller-outline derivative, run 24, its first layout,
-  and why its patched netlist is larger (open)
-* ``release_sums.txt``: the sums of the six revisions' DEF and GDS files,
+* ``18_dense.rst``: the smaller-outline derivative, run 24, against run 21:
+  why its patched netlist is larger, cells by unit, regions and routing
+  demand, its whole sign-off run, and the drop at 32 bump alignments
+  (``dense_ir_sweep_run24.txt``, written by ``make dense-ir-sweep``);
+  ``hold_buffers_run24.txt``, written by ``make dense-hold-table``
+* ``release_sums.txt``: the sums of the seven revisions' DEF and GDS files,
   written by ``make release-sums-record`` from the build whose runs were
-  recorded, and compared by ``make release-sums``
+  recorded (the derivative's two lines were appended by ``sha256sum`` from
+  run 24's build, since the other revisions' recorded builds were no longer
+  on the machine), and compared by ``make release-sums``
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the
 base revision (run 17), the change-order revision (run 18), the 1.2 GHz
