@@ -288,8 +288,7 @@ The plan for the derivative ``imphal_cfi_dense`` (the block in a slot of
 231.12 x 115.56 um) was read once against the requirements, the flow's
 scripts and settings, the project's checks and the sign-off records before
 any work on it. Four cases failed, and the plan was fixed for each. The
-derivative is still open (``runs/18_dense.rst``), so the last column says
-what has been run so far.
+last column names what covers each fix on run 24 (``runs/18_dense.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +309,8 @@ what has been run so far.
        extra cells by unit before the floorplan.
      - ``runs/18_dense.rst``: synthesis of each patch alone and of copies of
        the frozen RTL; the extra cells lie in the whitener, spectral engine
-       and lanes, not in the changed units; start 71.1%
+       and lanes, not in the changed units; start 71.1%; the placed cells
+       by unit against run 21 (``scripts/unit_cells.py``)
    * - D2
      - The floorplan check holds every layout at 62% starting utilization,
        so it fails the derivative's 71%.
@@ -319,7 +319,8 @@ what has been run so far.
        target; the other revisions keep 62 +- 3%.
      - ``make dense-signoff-floorplan`` (15 of 15 on run 24), ``make
        dense-floorplan-selftest`` (fails held to 62% and to 70%), the check
-       on runs 17 and 21 unchanged
+       on runs 17 and 21 unchanged; the slot held by sign-off's goal on
+       ``die_area_um2`` (26,708 um2, SIGNOFF PASS)
    * - D3
      - The floorplan stops at the placement density, and raising it in
        ``flow/settings.tcl`` would change every revision's stamps.
@@ -337,5 +338,7 @@ what has been run so far.
      - 32 offsets over two pitches in x and one in y, each by sign-off's own
        ``ir`` check with its own output folder; the committed configuration
        at the worst.
-     - not yet: ``make dense-ir-sweep`` is written, and four offsets have
-       been judged (``runs/18_dense.rst``)
+     - ``make dense-ir-sweep`` judged all 32 offsets on run 24 by
+       sign-off's ``ir`` check (``runs/dense_ir_sweep_run24.txt``): worst
+       2.127% ``VDD`` at 5/4, 0, where the committed configuration is fed,
+       and the whole sign-off run passed ``ir`` there

@@ -1222,28 +1222,57 @@ No chip-level flow has read these views. The models use the same
 typical-only SRAM views as the base's, so any arc through an SRAM is an
 estimate.
 
-Smaller-outline derivative (in work)
-------------------------------------
+Smaller-outline derivative
+--------------------------
 
-The derivative ``imphal_cfi_dense`` (run 24, ``runs/18_dense.rst``) is not
-part of a release: its whole sign-off run and the drop at all 32 bump
-alignments are still to be made. Its views in ``views/dense`` are those of
-run 24 and have not been judged by sign-off. What differs from the base's:
+The derivative ``imphal_cfi_dense`` (run 24, ``runs/18_dense.rst``) has its
+views in ``views/dense``, written from ``build/imphal_cfi_dense`` as the
+base's are (``make dense-build``, ``make DENSE=1 commit-views``). Its whole
+sign-off run passed with them, and its ``rebuilt`` check found the
+committed LEF, SDC and three Liberty files equal to the build's. Function,
+clocks, modes, port names, port budgets, pin sides, pin order, layers and
+resets are those of the metal-only change (``ID`` reads ``0x43464902``,
+``TILES_DROPPED`` stops at 65,535), and so is everything above that does
+not name an outline, a pin position or the supply. What differs:
 
-* Outline: die 231.12 x 115.56 um, core 228.96 x 113.40 um (420 rows), the
-  same 1.08 um margin. Function, clocks, modes, port names, budgets, pin
-  sides and pin order are those of the metal-only change.
-* Pin positions: the ingress group lies as in the base, from x = 9.996 to
-  89.484 um on the north edge. The egress group keeps its 0.432 um pitch and
-  runs from x = 121.404 to 181.020 um (125.004 um at the start in the base),
-  ending 50.1 um from the north-east corner, and 221.020 um after the change
-  order's 40 um shift. The west-edge pins are placed by the same script in
-  the smaller height.
-* Bump assumption: the same 40.95 um checkerboard of micro-bumps with 16 um
-  pads on the M9 straps, but the die is 5.64 by 2.82 pitches, so slices in
-  the chip's array see the grid at different offsets. The drop is to be
-  judged at 32 offsets (two pitches in x and one in y, quarter-pitch steps);
-  so far it is 1.55% ``VDD`` and 1.54% ``VSS`` at the base's alignment,
-  1.89% and 1.37% one pitch east and 1.50% and 1.30% half a pitch east and
-  north (limit 3%), and the configuration is fed at the base's alignment.
+* Outline: die 231.12 x 115.56 um (26,708.2 um2), core 228.96 x 113.40 um
+  (420 rows), the same 1.08 um margin, origin at the south-west corner.
+* North-edge pins (M5): the ingress group lies as in the base, from x =
+  9.996 to 89.484 um. The egress group keeps its 0.432 um pitch and runs
+  from x = 121.404 to 181.020 um (125.004 um at the start in the base),
+  ending 50.1 um from the north-east corner, and at 221.020 um after the
+  change order's 40 um shift, 10.1 um from it.
+* West-edge pins (M4), south to north, in the base's order at about 2.02
+  um: ``scan_in[0]`` to ``scan_out[7]`` from y = 3.084 to 33.468 um,
+  ``clk`` at 35.484, ``rst_n``, ``scan_en``, ``ring_clk`` and ``ring_rst_n``
+  to 43.596, ``ring_in_frame`` and ``ring_in_data[0..7]`` from 45.612 to
+  61.836, ``ring_out_data[0..7]`` and ``ring_out_frame`` from 63.852 to
+  80.076, and ``scan_in[8]`` to ``scan_out[15]`` from 82.092 to 112.476 um.
+* Supply pins: 42 ``VDD`` and 43 ``VSS`` straps on M9, 1.6 um wide at the
+  base's 5.4 um pitch a net and the base's first x (``VSS`` at 1.63 um,
+  ``VDD`` at 4.33 um), each from y = 1.071 to 114.489 um.
+* Bump assumption: the chip's same 40.95 um checkerboard of micro-bumps,
+  each on a 16 um pad that reaches the M9 straps of its net wholly under
+  it. The die is 5.64 by 2.82 pitches, so slices of the chip's array see
+  the grid at different offsets, and no slice can count on the base's
+  alignment. The drop was judged by sign-off at 32 offsets, 0 to 7/4 of a
+  pitch east and 0 to 3/4 north in quarter pitches, which cover every
+  alignment to an eighth of a pitch (a pitch north equals a pitch east with
+  the nets swapped): 1.29% to 2.13% on ``VDD`` and 1.17% to 1.86% on
+  ``VSS``, all within the 3% limit (``runs/dense_ir_sweep_run24.txt``). The
+  worst is the grid shifted 51.19 um (5/4 pitch) east of the base's
+  alignment, so that the bump nearest the origin, at (30.71, 20.48) um, is
+  ``VSS``: 2.127% ``VDD`` at the south-west corner and 1.427% ``VSS``. The
+  committed ``signoff/imphal_cfi_dense.toml`` is fed there. A chip whose
+  bumps are not on this 40.95 um checkerboard, or whose pads do not reach
+  the straps under them, has to run sign-off again with its own bump
+  positions as the sources.
+* Timing and power: setup +26.4 ps at SS and hold +10.9 ps at FF in both
+  modes, port register skew 11.2 ps on ``clk``, power 128.4 mW at TT on the
+  workload (an estimate on typical-only SRAM views), from run 24's sign-off
+  run.
+
+No chip-level flow has read these views, and no drop has been computed with
+a real chip's bump map; the 32 offsets stand in for the slices' alignments.
+
 
