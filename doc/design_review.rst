@@ -328,8 +328,9 @@ last column names what covers each fix on run 24 (``runs/18_dense.rst``).
      - Die, density and egress place are set in ``flow/dense.tcl``, which
        only the derivative's build reads.
      - the other revisions' stamp files were not rewritten; the release run
-       of release 1.3 rebuilt runs 17 to 23 byte for byte after the switch
-       was added (``runs/17_release.rst``)
+       of release 1.3 rebuilt runs 17 to 21 and 23 byte for byte after the
+       switch was added (``runs/17_release.rst``), and that of release 1.4
+       rebuilt them and run 24 (``runs/19_release.rst``)
    * - D4
      - A quarter-pitch sweep over one pitch misses half of the bump
        alignments, and the project's own drop analysis would not rank them

@@ -76,11 +76,14 @@ Records
   demand, its whole sign-off run, and the drop at 32 bump alignments
   (``dense_ir_sweep_run24.txt``, written by ``make dense-ir-sweep``);
   ``hold_buffers_run24.txt``, written by ``make dense-hold-table``
+* ``19_release.rst``: release 1.4, ``make signoff`` from a clean clone of the
+  seven revisions with the release bars
 * ``release_sums.txt``: the sums of the seven revisions' DEF and GDS files,
   written by ``make release-sums-record`` from the build whose runs were
   recorded (the derivative's two lines were appended by ``sha256sum`` from
   run 24's build, since the other revisions' recorded builds were no longer
-  on the machine), and compared by ``make release-sums``
+  on the machine; the release run of release 1.4 compared all fourteen on a
+  clean rebuild), and compared by ``make release-sums``
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the
 base revision (run 17), the change-order revision (run 18), the 1.2 GHz
