@@ -444,7 +444,9 @@ Run on run 24 (the same DEF), each passing:
 
 The clock report and hold table were run again on 23 December 2026; the
 others ran earlier, on the same DEF. ``make signoff`` runs all of them again
-on its own rebuild. CI takes the derivative through detailed routing at four
+on its own rebuild; in release 1.4's run (``runs/19_release.rst``) each
+passed on a rebuild equal to run 24 byte for byte, with the derivative's
+whole run in SIGNOFF PASS and its record matched. CI takes the derivative through detailed routing at four
 threads (``make dense-ci-flow``), which gives a layout of its own, not run
 24's; from a clean clone of ``f11cc7f`` with an empty home folder ``.ci/run``
 passed all 13 steps in 23 minutes, ``dense-ci-flow`` in 115 s.
