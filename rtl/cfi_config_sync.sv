@@ -101,8 +101,10 @@ module cfi_config_sync (
     end
   end
 
+  // The holding register stands still in reset, while the ring may still be
+  // taking it
   always_ff @(posedge clk) begin
-    if (!status_request && !status_ack_core) begin
+    if (!rst && !status_request && !status_ack_core) begin
       status_hold <= {gates_sent, tiles_dropped, tiles_accepted};
     end
   end

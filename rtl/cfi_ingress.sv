@@ -2,10 +2,12 @@
 // Beats are taken into pin registers and counted 0 to 511 within a tile. A
 // complete tile moves the fill to the other buffer, and a misframed one is
 // dropped and counted. in_ready is a register whose next state sees in_valid
-// through one multiplexer, so it is computed from registered state alone.
+// and in_last through multiplexers between values computed from registered
+// state.
 module cfi_ingress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_next,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [127:0] in_data,
@@ -117,16 +119,23 @@ module cfi_ingress (
   // A beat taken at the pin now gets position_next. At a tile boundary the
   // next beat needs a free buffer and hold low; after a final beat the ready
   // drops for a cycle until the pin registers show whether the tile is done.
+  // A beat with in_last before beat 511, or one that ends a discard, makes the
+  // next beat a tile boundary in the same buffer. in_ready is low from the
+  // edge at which rst rises, so no beat is taken in reset.
   logic boundary;
+  logic start_ok;
   logic ready_idle;
   logic ready_taken;
+  logic ready_last;
 
   assign boundary = position_next == 9'd0 && !discard_next;
-  assign ready_idle = !rst && (!boundary || (!hold && buf_free[buffer_next]));
+  assign start_ok = !hold && buf_free[buffer_next];
+  assign ready_idle = !rst && (!boundary || start_ok);
   assign ready_taken = !rst && (in_ready ? discard_next || position_next != 9'd511 : ready_idle);
+  assign ready_last = !rst && (in_ready ? (discard_next || position_next != 9'd511) && start_ok : ready_idle);
 
   always_ff @(posedge clk) begin
-    in_ready <= in_valid ? ready_taken : ready_idle;
+    in_ready <= !rst_next && (in_valid ? (in_last ? ready_last : ready_taken) : ready_idle);
   end
 
 endmodule

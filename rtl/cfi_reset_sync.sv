@@ -1,10 +1,12 @@
-// Reset synchronizer with a minimum reset length
+// Reset synchronizer with a minimum reset length. rst_next is the next state
+// of rst, for a port that must be idle from the first cycle of the reset.
 module cfi_reset_sync #(
   parameter int HOLD_CYCLES = 16
 ) (
   input  logic clk,
   input  logic rst_n,
-  output logic rst
+  output logic rst,
+  output logic rst_next
 );
 
   localparam int COUNT_WIDTH = $clog2(HOLD_CYCLES + 1);
@@ -30,8 +32,10 @@ module cfi_reset_sync #(
     end
   end
 
+  assign rst_next = pin_reset_sync | (count != '0);
+
   always_ff @(posedge clk) begin
-    rst <= pin_reset_sync | (count != '0);
+    rst <= rst_next;
   end
 
 endmodule

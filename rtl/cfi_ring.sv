@@ -140,7 +140,9 @@ module cfi_ring (
 
   assign write_data = {ring_in_data, data_shift};
   assign write_now = byte_valid && position == 3'd6 && write_accepted;
-  assign write_in_flight = byte_valid && position >= 3'd2 && write_accepted;
+  // A write to this node counts as on its way from its command byte on, so
+  // that the reload cannot start at the edge that accepts it
+  assign write_in_flight = byte_valid && ((position == 3'd1 && acting && op_write) || (position >= 3'd2 && write_accepted));
 
   // Outgoing byte
   assign hop_out = (ring_in_data == 8'd0) ? 8'd0 : ring_in_data - 8'd1;

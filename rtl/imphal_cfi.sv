@@ -34,18 +34,21 @@ module imphal_cfi
 
   // Resets
   logic rst;
+  logic rst_next;
   logic ring_rst;
 
   cfi_reset_sync #(.HOLD_CYCLES(64)) u_core_reset (
     .clk  (clk),
-    .rst_n(rst_n),
-    .rst  (rst)
+    .rst_n   (rst_n),
+    .rst     (rst),
+    .rst_next(rst_next)
   );
 
   cfi_reset_sync #(.HOLD_CYCLES(2)) u_ring_reset (
     .clk  (ring_clk),
-    .rst_n(ring_rst_n),
-    .rst  (ring_rst)
+    .rst_n   (ring_rst_n),
+    .rst     (ring_rst),
+    .rst_next()
   );
 
   // Configuration
@@ -74,6 +77,7 @@ module imphal_cfi
   cfi_ingress u_ingress (
     .clk          (clk),
     .rst          (rst),
+    .rst_next     (rst_next),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_data      (in_data),

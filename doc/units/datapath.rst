@@ -23,6 +23,9 @@ Ingress
    * - Port
      - Dir
      - Use
+   * - ``rst_next``
+     - in
+     - next state of ``rst``, from the reset synchronizer
    * - ``in_valid``, ``in_ready``
      - in, out
      - pin handshake; ``in_ready`` comes straight from a flop
@@ -76,9 +79,11 @@ of its beat 0. The framing rules are:
   beat with ``in_last``. The beat after that is beat 0 of a new tile in the
   same buffer.
 
-``in_ready`` is a flop whose next state is a multiplexer on ``in_valid``
-between two values formed from registered state, so the pin sees one gate.
-It is low in the cycle after every edge with ``rst`` high. Because the pin
+``in_ready`` is a flop whose next state is a multiplexer on ``in_valid`` and
+``in_last`` between values formed from registered state, so the pins see two
+gates. It is low in every cycle in which ``rst`` is high, because the reset
+synchronizer also gives the next state of ``rst`` (``rst_next``), which clears
+``in_ready`` at the edge where ``rst`` rises. Because the pin
 registers decide only one cycle later whether a beat 511 completed its tile,
 ``in_ready`` drops for at least one cycle after beat 511 is taken. It rises
 again when the next tile may start, which needs ``hold`` low and the next
@@ -86,13 +91,13 @@ tile's buffer free in the cycle before. With steady traffic a tile therefore
 costs 513 cycles at the pin.
 
 ``hold`` is sampled one cycle ahead of the pin, like ``buf_free``. With
-``hold`` high in cycle *t*, no tile starts at a regular tile boundary from
-cycle *t* + 1 on, and ``busy`` in cycle *t* + 1 shows whether a tile had
-started in cycle *t*. After a misframed end (an early ``in_last``, or the
-``in_last`` that ends a discard) the next beat is beat 0 of a tile whatever
-``hold`` is, because that boundary is only known after the beat is taken.
-Such a tile is received in full and ``busy`` stays high through it, so a
-drain that waits for ``busy`` low still stops at a boundary.
+``hold`` high in cycle *t*, no tile starts at a tile boundary from cycle *t* +
+1 on, and ``busy`` in cycle *t* + 1 shows whether a tile had started in cycle
+*t*. A misframed end (an early ``in_last``, or the ``in_last`` that ends a
+discard) is a tile boundary too. ``in_last`` is seen at the pin in the cycle
+in which its beat is taken, so ``in_ready`` is low in the next cycle unless
+``hold`` is low and the fill buffer is free, and the next beat 0 waits like
+any other.
 
 Whitener
 --------
