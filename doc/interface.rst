@@ -68,7 +68,8 @@ Ports
    * - ``ring_out_data[7:0]``, ``ring_out_frame``
      - out
      - ``ring_clk``
-     - ring bytes to the next slice, from flops
+     - ring bytes to the next slice, from flops; ``ring_out_data`` is 0
+       while ``ring_out_frame`` is low
    * - ``scan_en``
      - in
      -
@@ -88,7 +89,8 @@ Streaming ports
 Both ports transfer a beat at a rising edge of ``clk`` where valid and ready
 are both high. ``in_ready`` and ``out_valid`` come straight from flops. A
 beat on ``out_*`` stays unchanged while ``out_valid`` is high and
-``out_ready`` is low.
+``out_ready`` is low. The source may drop ``in_valid`` before its beat is
+taken.
 
 A tile is 512 beats in pulse-major order, and ``in_last`` must come with beat
 511 and only there. The tag of a tile is ``in_tag`` of its beat 0. A tile whose
@@ -100,8 +102,9 @@ A tile is 512 beats in pulse-major order, and ``in_last`` must come with beat
   including the next beat with ``in_last``. The beat after it starts a new
   tile.
 
-A misframed tile produces no output and is counted in ``TILES_DROPPED``. A
-complete tile is counted in ``TILES_ACCEPTED`` and gives 8 result beats, one
+A misframed tile produces no output and is counted in ``TILES_DROPPED``. It
+is counted when the beat that drops it is taken (the early ``in_last``, or
+beat 511 without ``in_last``). A complete tile is counted in ``TILES_ACCEPTED`` and gives 8 result beats, one
 per gate in gate order, the last with ``out_last``. ``out_tag`` is the tile's
 tag. Every beat that leaves is counted in ``GATES_SENT``.
 
@@ -378,7 +381,9 @@ with one set of settings. It takes these steps:
    domain. ``STATUS`` bit 0 is set from this edge on, and bit 1 is cleared.
 2. The request reaches the core through a two-stage synchronizer. The core
    stops taking tiles at the next tile boundary (``in_ready`` low), and a tile
-   that is being received is completed first.
+   that is being received is completed first. A tile whose beat 0 is taken
+   within 5 ``clk`` edges after the ``ring_clk`` edge that takes the last data
+   byte of the write to ``COMMIT`` may still use the old settings.
 3. The core waits until the slice is empty: the ingress is at a boundary,
    the whitener and corner turn are empty, no spectrum is in the engine, every
    lane is idle, and the integrator and egress hold nothing. The slice must
@@ -415,8 +420,8 @@ four-phase handshake. The core copies the counters into a holding register and
 raises a status request. The ring takes the holding register while its
 synchronized request is high and raises a status acknowledge. The request
 falls, then the acknowledge, and the core starts the next transfer at once. A
-counter register in the ring is therefore never more than about 12
-``ring_clk`` cycles behind the core. The handshake runs at all times and
+counter register in the ring is therefore never more than 12 ``ring_clk``
+cycles behind the core. The handshake runs at all times and
 needs no action from the host.
 
 Resets
@@ -454,9 +459,11 @@ that have not been reset yet. 64 cycles are 57.6 ns.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset drops every tile, spectrum and result in flight. ``in_ready`` and
-``out_valid`` are low from the first cycle after the reset is asserted until
-after it ends, and the three counters restart from 0. The shadow copy is not
+A core reset drops every tile, spectrum and result in flight. ``in_ready`` is
+low from the first cycle after the reset is asserted until after it ends, so
+no beat is taken in reset. ``out_valid`` is low from the second cycle of the
+reset until after it ends, and a result beat can still pass in the first. The
+three counters restart from 0. The shadow copy is not
 reset and keeps its last settings in full. At power-up it holds no settings
 until the first reload.
 
@@ -486,7 +493,8 @@ fall before any configuration bit changes. The core keeps running on its
 shadow copy, which can now differ from the ring registers.
 
 The ring output is idle (``ring_out_frame`` low, ``ring_out_data`` 0) from the
-first cycle of the reset until it ends, and a frame that was passing is lost.
+second cycle of the reset until it ends, and a frame that was passing is lost.
+A ring byte can still pass in the first cycle.
 If ``ring_in_frame`` is high in the last cycle of the reset, the node ignores
 the input until ``ring_in_frame`` has been low for one cycle, so the tail of a
 frame cut by the reset never comes out. A frame whose first byte arrives in
