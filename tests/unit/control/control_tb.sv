@@ -370,6 +370,70 @@ module control_tb;
     end
   endtask
 
+  // Reload and status crossing monitors
+  int  command_meets_reload = 0;
+  int  request_edges = 0;
+  int  loads = 0;
+  bit  watch_status = 1'b0;
+  int  taken_in_reset = 0;
+  logic [47:0] status_count;
+  logic [47:0] status_before;
+  logic        rst_before = 1'b0;
+
+  // The reload request would rise at this edge if nothing held it off
+  always @(posedge ring_clk) begin
+    if (u_ring.byte_valid && u_ring.position == 3'd1 && u_ring.acting && u_ring.op_write &&
+        u_ring.needs_config && !u_ring.commit_pending && !u_ring.written) begin
+      command_meets_reload++;
+    end
+    if (commit_request_ring === 1'b1) begin
+      request_edges++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (config_load === 1'b1) begin
+      loads++;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (watch_status && rst_before === 1'b1 && u_config_sync.status_hold !== status_before) begin
+      fail($sformatf("status_hold changed from %012h to %012h in a cycle with rst high", status_before,
+                     u_config_sync.status_hold));
+    end
+    status_before = u_config_sync.status_hold;
+    rst_before = rst;
+  end
+
+  always @(posedge ring_clk) begin
+    if (watch_status) begin
+      if ({ring_gates_sent, ring_tiles_dropped, ring_tiles_accepted} !== status_count &&
+          {ring_gates_sent, ring_tiles_dropped, ring_tiles_accepted} !== 48'd0) begin
+        fail($sformatf("ring counters read %012h, neither %012h nor 0",
+                       {ring_gates_sent, ring_tiles_dropped, ring_tiles_accepted}, status_count));
+      end
+      if (u_config_sync.status_request_ring && !u_config_sync.status_ack && rst === 1'b1) begin
+        taken_in_reset++;
+      end
+    end
+  end
+
+  // Back-to-back frames with ring_in_frame high throughout
+  task automatic ring_burst(input logic [7:0] sent [14], output logic [7:0] seen [14]);
+    for (int position = 0; position <= 14; position++) begin
+      @(negedge ring_clk);
+      if (position > 0) begin
+        seen[position - 1] = ring_out_data;
+        if (ring_out_frame !== 1'b1) begin
+          fail("ring_out_frame low inside back-to-back frames");
+        end
+      end
+      ring_in_frame = position < 14;
+      ring_in_data = (position < 14) ? sent[position] : 8'd0;
+    end
+  endtask
+
   // Tests
   task automatic test_defaults();
     logic [7:0] command_out;
@@ -673,6 +737,157 @@ module control_tb;
     expect_read(ADDR_SHIFT, {27'd0, defaults.shift});
   endtask
 
+  // A core reset with nothing written, and a write to COEF 3 whose command
+  // byte comes one ring cycle before, at, or after the edge where the reload
+  // request rises. The write is either refused and the reload runs, or it is
+  // accepted and the core waits for COMMIT.
+  task automatic test_reload_write();
+    logic [7:0]  sent [14];
+    logic [7:0]  seen [14];
+    logic [31:0] old_word;
+    logic [31:0] status_word;
+    config_t     old_settings;
+    config_t     new_settings;
+    int          loads_before;
+    int          requests_before;
+    int          meets_before;
+
+    start_commit();
+    wait_commit_done(100);
+    old_settings = core_config;
+    read_config(old_settings);
+    old_word = old_settings.coef[96 +: 32];
+    new_settings = old_settings;
+    new_settings.coef[96 +: 32] = 32'h4BD6_E354;
+    sent = '{8'h01, CMD_WRITE, ADDR_COEF + 8'd3, 8'h54, 8'hE3, 8'hD6, 8'h4B,
+             8'h01, CMD_READ, ADDR_STATUS, 8'h00, 8'h00, 8'h00, 8'h00};
+
+    for (int offset = -1; offset <= 2; offset++) begin
+      expect_status(3'b000);
+      loads_before = loads;
+      requests_before = request_edges;
+      meets_before = command_meets_reload;
+
+      // rst_n falls at a ring_clk falling edge, so the core's flag is seen
+      // after the second rising edge and the request rises at the third
+      @(negedge ring_clk);
+      fork
+        begin
+          ring_cycles(1);
+          rst_n = 1'b0;
+          #4;
+          rst_n = 1'b1;
+        end
+        begin
+          ring_cycles(1 + offset);
+          ring_burst(sent, seen);
+        end
+      join
+
+      status_word = {seen[13], seen[12], seen[11], seen[10]};
+      $display("reload_write: offset %0d, command meets reload %0d, command out %02h, STATUS %0d", offset,
+               command_meets_reload - meets_before, seen[1], status_word);
+      if (seen[0] !== 8'd0 || seen[2] !== ADDR_COEF + 8'd3 || {seen[6], seen[5], seen[4], seen[3]} !== 32'h4BD6_E354) begin
+        fail("write frame changed on its way");
+      end
+      if (seen[8] !== (CMD_READ | DONE)) begin
+        fail($sformatf("STATUS read returned command %02h", seen[8]));
+      end
+
+      if (seen[1] === (CMD_WRITE | DONE)) begin
+        // Accepted: no reload until COMMIT
+        if (status_word !== 32'd6) begin
+          fail($sformatf("STATUS read %0d right after an accepted write, expected 6", status_word));
+        end
+        ring_cycles(40);
+        if (request_edges != requests_before || loads != loads_before || commit_ack_ring !== 1'b0) begin
+          fail($sformatf("reload ran over an accepted write (%0d request edges, %0d loads)",
+                         request_edges - requests_before, loads - loads_before));
+        end
+        if (hold !== 1'b1 || needs_config !== 1'b1) begin
+          fail("core not waiting for a configuration after an accepted write");
+        end
+        expect_status(STATUS_WRITTEN | STATUS_NEEDS_CONFIG);
+        expect_read(ADDR_COEF + 8'd3, 32'h4BD6_E354);
+        check_core(old_settings, "old");
+        start_commit();
+        wait_commit_done(100);
+        check_core(new_settings, "written");
+        expect_status(3'b000);
+
+        // Back to the old word for the next alignment
+        ring_write(ADDR_COEF + 8'd3, old_word, 1'b0);
+        start_commit();
+        wait_commit_done(100);
+        check_core(old_settings, "old");
+      end else if (seen[1] === (CMD_WRITE | DONE | REFUSED)) begin
+        // Refused: no effect, and the reload loads the ring registers as they were
+        if (status_word[1] !== 1'b0) begin
+          fail($sformatf("STATUS read %0d after a refused write", status_word));
+        end
+        wait_commit_done(100);
+        if (loads != loads_before + 1) begin
+          fail($sformatf("%0d loads after a refused write, expected the reload alone", loads - loads_before));
+        end
+        expect_status(3'b000);
+        expect_read(ADDR_COEF + 8'd3, old_word);
+        check_core(old_settings, "old");
+      end else begin
+        fail($sformatf("write returned command %02h", seen[1]));
+        wait_commit_done(100);
+      end
+      check_idle_handshakes();
+    end
+
+    if (command_meets_reload == 0) begin
+      fail("no write command byte came at the edge of the reload request");
+    end
+  endtask
+
+  // A core reset between the core raising its status request and the ring
+  // taking the word, with non-zero counters
+  task automatic test_status_reset();
+    rst_n = 1'b0;
+    ring_cycles(1);
+    rst_n = 1'b1;
+    wait_commit_done(100);
+    status_count = {16'd40, 16'd3, 16'h00FF};
+
+    for (int delay = 0; delay <= 20; delay += 4) begin
+      fork
+        pulse(tile_accepted, 255);
+        pulse(tile_error, 3);
+        pulse(gate_sent, 40);
+      join
+      ring_cycles(12);
+      expect_read(ADDR_TILES_ACCEPTED, 32'h0000_00FF);
+      expect_read(ADDR_TILES_DROPPED, 32'd3);
+      expect_read(ADDR_GATES_SENT, 32'd40);
+      watch_status = 1'b1;
+
+      wait (u_config_sync.status_request === 1'b0);
+      wait (u_config_sync.status_request === 1'b1);
+      repeat (delay) @(negedge clk);
+      if (u_config_sync.status_hold !== status_count) begin
+        fail("holding register does not hold the count");
+      end
+      rst_n = 1'b0;
+      ring_cycles(1);
+      rst_n = 1'b1;
+      wait_commit_done(100);
+      ring_cycles(12);
+      watch_status = 1'b0;
+      expect_read(ADDR_TILES_ACCEPTED, 32'd0);
+      expect_read(ADDR_TILES_DROPPED, 32'd0);
+      expect_read(ADDR_GATES_SENT, 32'd0);
+    end
+
+    $display("status_reset: the ring took the status word in %0d ring cycles with rst high", taken_in_reset);
+    if (taken_in_reset == 0) begin
+      fail("the ring never took the status word during a core reset");
+    end
+  endtask
+
   initial begin
     string test;
     for (int entry = 0; entry < 16; entry++) begin
@@ -696,6 +911,8 @@ module control_tb;
     if (test == "core_reset" || test == "all") test_core_reset();
     if (test == "status" || test == "all") test_status();
     if (test == "first_cycle" || test == "all") test_first_cycle();
+    if (test == "reload_write" || test == "all") test_reload_write();
+    if (test == "status_reset" || test == "all") test_status_reset();
 
     if (errors == 0) begin
       $display("TEST PASS control %s", test);
