@@ -12,7 +12,7 @@ WRAPPER_FILES   = tb/models/icg_model.sv rtl/cfi_clock_gate.sv rtl/cfi_sync.sv \
                   rtl/cfi_reset_sync.sv tests/unit/control/wrappers_tb.sv
 CONTROL_RTL     = tb/models/icg_model.sv rtl/cfi_clock_gate.sv rtl/cfi_pkg.sv rtl/cfi_sync.sv rtl/cfi_reset_sync.sv rtl/cfi_ring.sv \
                   rtl/cfi_config_sync.sv rtl/cfi_sequencer.sv
-CONTROL_TESTS   = defaults frames commit ring_reset core_reset status first_cycle all
+CONTROL_TESTS   = defaults frames commit ring_reset core_reset status first_cycle reload_write status_reset all
 SEQUENCER_TESTS = fast lanes entries
 
 VERILATOR = verilator --binary --timing --assert -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
