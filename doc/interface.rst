@@ -419,8 +419,9 @@ The three counters are kept in the core and cross to the ring by a second
 four-phase handshake. The core copies the counters into a holding register and
 raises a status request. The ring takes the holding register while its
 synchronized request is high and raises a status acknowledge. The request
-falls, then the acknowledge, and the core starts the next transfer at once. A
-counter register in the ring is therefore never more than 12 ``ring_clk``
+falls, then the acknowledge, and the core starts the next transfer at once.
+The holding register is not loaded while the core is in reset, so the ring
+never takes a word that is changing. A counter register in the ring is therefore never more than 12 ``ring_clk``
 cycles behind the core. The handshake runs at all times and
 needs no action from the host.
 
