@@ -79,7 +79,9 @@ dict for {name new_pins} $branch_pins {
   # A short piece between two vias may leave the router no access point:
   # pieces of the tap length or more come first, unless a shorter one (such
   # as the landing left under a held via by trim.py) is nearer by more than
-  # the tap shortcut
+  # the tap shortcut. A short piece on the lowest layer is the landing of a
+  # cell pin's via and is never taken, because the held via above it shuts it
+  # in.
   set found [dict create]
   foreach shortest [list [um $metal(tap_length)] 0] {
     set tap ""
@@ -89,7 +91,9 @@ dict for {name new_pins} $branch_pins {
       if {[$shape isVia]} continue
       set level [[$shape getTechLayer] getRoutingLevel]
       if {$level < [lindex $route_levels 0] || $level > [lindex $route_levels 1]} continue
-      if {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) < $shortest} continue
+      set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+      if {$length < $shortest} continue
+      if {$level == [lindex $route_levels 0] && $length < [um $metal(tap_length)]} continue
       set x [expr {max([$shape xMin], min($centre_x, [$shape xMax]))}]
       set y [expr {max([$shape yMin], min($centre_y, [$shape yMax]))}]
       set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
