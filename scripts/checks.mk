@@ -54,9 +54,33 @@ check-selftest: $(LAST_NETLIST)
 	CHECKS=$(CHECKS) LAST_DEF=$(LAST_DEF) LAST_NETLIST=$(LAST_NETLIST) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(CHECK_LEFS)" scripts/selftest_checks.sh
 
+# Slack, router DRC and unrouted nets of a layout that CI routed, with
+# grade-, spare- and dense-ci-route-gate for the other layouts. Its open items
+# stand in signoff/pending as rows of route-gate, the revision, the item, and
+# its figure and cause. That key is no step's name, so ci_steps.sh leaves the
+# rows to the gate.
+ROUTE_GATE_SUMMARY ?= $(BUILD)/reports/route_summary.txt
+ROUTE_GATE_DEF     ?= $(BUILD)/route.def
+ROUTE_GATE_WORK    ?= $(CHECKS)/route_gate
+ROUTE_GATE_PENDING ?= signoff/pending
+
+.PHONY: ci-route-gate route-gate-selftest
+ci-route-gate:
+	python3 scripts/route_gate.py --revision $(notdir $(BUILD)) --summary $(ROUTE_GATE_SUMMARY) \
+	  --def $(ROUTE_GATE_DEF) --pending $(ROUTE_GATE_PENDING)
+
+# The gate must fail on each damaged item of the committed fixture, and of the
+# base's route when there is one
+route-gate-selftest:
+	@if [ -f $(ROUTE_GATE_SUMMARY) ]; then routed="$(notdir $(BUILD)) $(ROUTE_GATE_SUMMARY) $(ROUTE_GATE_DEF)"; \
+	else routed=""; echo "note: no route summary in $(BUILD), so the fixture alone is damaged"; fi; \
+	scripts/selftest_route_gate.sh $(ROUTE_GATE_WORK) fixture tests/route_gate/route_summary.txt \
+	  tests/route_gate/route.def $$routed
+
 # CI: each step runs even when an earlier one failed
-CI_STEPS ?= signoff-rtl ci-flow signoff-early check-floorplan check-slvt equivalence check-selftest \
-            xreset ci-scan-shift grade-ci-flow spare-ci-flow dense-ci-flow metal-bench
+CI_STEPS ?= signoff-rtl ci-flow ci-route-gate signoff-early check-floorplan check-slvt equivalence \
+            check-selftest route-gate-selftest xreset ci-scan-shift grade-ci-flow grade-ci-route-gate \
+            spare-ci-flow spare-ci-route-gate dense-ci-flow dense-ci-route-gate metal-bench
 
 # Scan shift through every chain of the last netlist that CI routes
 .PHONY: ci-scan-shift
