@@ -14,6 +14,11 @@ ECO_INGRESS_PS  := 450
 ECO_EGRESS_PS   := 495
 ECO_TOUCHED_PCT := 2
 
+# Port repair aims 10 ps above the budgets, because the repair times SS and FF
+# in one session and the port check, one corner a session, read in_valid on
+# the grade's change order 3.2 ps worse (+0.4 against -2.8 ps)
+ECO_SETUP_MARGIN ?= 10
+
 .PHONY: eco-budgets eco eco-equivalence eco-check eco-check-selftest eco-signoff eco-signoff-whole eco-timing eco-views \
         eco-commit-views clean-eco
 
@@ -24,7 +29,7 @@ $(ECO)/base.odb: $(ECO_BASE)/final.odb
 	cp $< $@
 
 $(ECO)/eco.odb: $(ECO)/base.odb eco/eco.tcl eco/reports.tcl $(ECO_SDC) $(wildcard $(ECO_HOOKS))
-	FLOW_BUILD=$(ECO) FUNC_SDC=$(ECO_SDC) FLOW_HOOKS=$(ECO_HOOKS) \
+	FLOW_BUILD=$(ECO) FUNC_SDC=$(ECO_SDC) FLOW_HOOKS=$(ECO_HOOKS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  $(PNR_RUN) eco/eco.tcl 2>&1 | tee $(ECO)/logs/eco.log
 
 $(ECO)/eco.def $(ECO)/eco.v: $(ECO)/eco.odb
