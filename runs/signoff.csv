@@ -1,20 +1,20 @@
 name,figure,value
 imphal_cfi,bench_gate_cycles,613
 imphal_cfi,bench_lanes,3
-imphal_cfi,cell_area_um2,12734
+imphal_cfi,cell_area_um2,12940.3
 imphal_cfi,core_area_um2,29392.8
 imphal_cfi,die_area_um2,30184.2
 imphal_cfi,excepted_endpoints,3436
 imphal_cfi,exceptions,20
 imphal_cfi,gate_interval_product,1836
-imphal_cfi,hold_slack_ns,0.010429
+imphal_cfi,hold_slack_ns,0.010403
 imphal_cfi,max_delays_ns,0.9
 imphal_cfi,period_ns,0.9
-imphal_cfi,power_mw,126.969
-imphal_cfi,setup_slack_ns,0.02806
-imphal_cfi,synth_cells,80861
+imphal_cfi,power_mw,128.063
+imphal_cfi,setup_slack_ns,0.024077
+imphal_cfi,synth_cells,83249
 imphal_cfi,timed_endpoints,50318
-imphal_cfi,wire_length_um,523679
+imphal_cfi,wire_length_um,531625
 imphal_cfi_1200,bench_gate_cycles,613
 imphal_cfi_1200,bench_lanes,3
 imphal_cfi_1200,cell_area_um2,13625.5
