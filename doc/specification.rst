@@ -586,7 +586,7 @@ Speed grade 1.2 GHz
 -------------------
 
 The 1.2 GHz grade is the base revision built again with ``clk`` at 833 ps,
-for the same slot of the chip. The RTL (``b9a5571``), the outline, the pins,
+for the same slot of the chip. The RTL (``b52337b``), the outline, the pins,
 the power grid and the port budgets stay as they are. The port budgets are
 the neighbours' delays, so they stay absolute (360 ps at ingress and egress,
 4.5 ns on the ring) and leave the port paths 67 ps less than at 900 ps.
@@ -893,8 +893,7 @@ sign-off run judges the drop there. The base, at its one alignment, has
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b9a5571``, after the first full pass through
-routing and sign-off. The outline above (die 245.70 x 122.85 um, 30,184 um2)
-is fixed with it. From here on an RTL change needs a reason from a report, a
-review or a failing test, and the change order is made on the routed database
-of this RTL.
+The RTL is frozen at commit ``b52337b``. The outline above (die 245.70 x
+122.85 um, 30,184 um2) is fixed with it. An RTL change needs a reason from a
+report, a review or a failing test, and every revision is then laid out again
+from it. The change orders are made on the routed databases of this RTL.
