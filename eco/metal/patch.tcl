@@ -6,6 +6,7 @@
 
 source flow/setup.tcl
 read_db $build/start.odb
+read_timing ss
 set block [ord::get_db_block]
 
 # Netlist queries
@@ -213,10 +214,39 @@ proc use_spare {kind pins output_name place} {
   return $output
 }
 
-# TILES_DROPPED holds at 65,535. The counter's enable EN (a drop or the
-# reset) is the one net shared by all sixteen bits that reaches no other
-# register. It becomes EN and not full, or the reset, so that the reset
-# still clears a full counter.
+# Logic value of a net from the values given for some nets, through the
+# cells' Liberty functions; a register, a port or a loop on the way stops it
+proc logic_value {net values {depth 0}} {
+  if {[dict exists $values [$net getName]]} {
+    return [dict get $values [$net getName]]
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || $depth > 40 || [is_register [$driver getInst]]} {
+    error "metal: [$net getName] is not decided by the given nets"
+  }
+  set master [master_of $driver]
+  set function [get_property [get_lib_pins */$master/[[$driver getMTerm] getName]] function]
+  if {$function eq ""} {
+    error "metal: $master has no function for [[$driver getMTerm] getName]"
+  }
+  set inputs [dict create]
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set inputs [[$iterm getMTerm] getName] [logic_value [$iterm getNet] $values [expr {$depth + 1}]]
+    }
+  }
+  set expression [string map {* & + |} $function]
+  set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $expression {[dict get $inputs &]}]
+  return [expr [subst $expression]]
+}
+
+# TILES_DROPPED holds at 65,535. The counter's enable is the one net shared
+# by all sixteen bits that reaches no other register. Synthesis makes it
+# either an enable (high for a drop, and in some netlists for the reset) or
+# a hold (high when the count stays, low in reset), so its sense is read off
+# bit 0's next state out of reset. An enable becomes enable and (not full or
+# the reset); a hold becomes hold or (full and not the reset). Either way the
+# reset still clears a full counter.
 set counter {}
 for {set bit 0} {$bit < 16} {incr bit} {
   lappend counter [register "u_sequencer.tiles_dropped\[$bit\]"]
@@ -283,10 +313,40 @@ for {set group 0} {$group < 4} {incr group} {
 set not_full [use_spare nand4 [list A [lindex $groups 0] B [lindex $groups 1] \
   C [lindex $groups 2] D [lindex $groups 3]] metal_dropped_not_full [centroid $counter]]
 
-# The AO22 goes next to the loads of the enable that it now drives
+# Sense of the enable: bit 0 toggles for a drop and keeps its value otherwise
+set bit0 [lindex $counter 0]
+set bit0_qn [[$bit0 findITerm QN] getNet]
+set bit0_d [[$bit0 findITerm D] getNet]
+set reset_qn [qn_net u_core_reset.rst]
+set sense {}
+foreach level {0 1} {
+  set next {}
+  foreach qn {0 1} {
+    set values [dict create [$enable getName] $level [$bit0_qn getName] $qn [$reset_qn getName] 1]
+    lappend next [logic_value $bit0_d $values]
+  }
+  # next holds D for QN = 0 and 1 (Q = 1 and 0): {1 0} keeps Q, {0 1} toggles it
+  lappend sense [expr {$next eq {1 0} ? "keep" : $next eq {0 1} ? "toggle" : "other"}]
+}
+if {$sense eq {keep toggle}} {
+  set enable_kind enable
+} elseif {$sense eq {toggle keep}} {
+  set enable_kind hold
+} else {
+  error "metal: bit 0 of the counter does not keep or toggle by the enable ($sense)"
+}
+puts "metal: counter enable [$enable getName] reads as a $enable_kind"
+
+# The gate that drives the enable's loads goes next to them
 set old_loads [lmap iterm [$enable getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set new_enable [use_spare ao22 [list A1 $enable A2 $not_full B1 $core_reset B2 $core_reset] \
-  metal_dropped_enable [centroid [lmap iterm $old_loads {$iterm getInst}]]]
+set loads_centre [centroid [lmap iterm $old_loads {$iterm getInst}]]
+if {$enable_kind eq "enable"} {
+  set new_enable [use_spare ao22 [list A1 $enable A2 $not_full B1 $enable B2 $core_reset] \
+    metal_dropped_enable $loads_centre]
+} else {
+  set full_running [use_spare nor2 [list A $not_full B $core_reset] metal_dropped_full_running $loads_centre]
+  set new_enable [use_spare or2 [list A $enable B $full_running] metal_dropped_enable $loads_centre]
+}
 foreach iterm $old_loads {
   mark_lost $enable $iterm
   $iterm disconnect
