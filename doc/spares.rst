@@ -95,15 +95,19 @@ The first change: ID version 2 and a saturating drop count
 ----------------------------------------------------------
 
 ``ID`` reads ``0x43464902`` and ``TILES_DROPPED`` stops at 65,535
-(``doc/interface.rst``). Run 22 used 14 spares from five clusters
-(``runs/spares_run22.txt``):
+(``doc/interface.rst``). Run 30 uses 15 spares from five clusters
+(``runs/spares_run30.txt``):
 
-* The drop counter's enable EN (a drop or the reset) is the net that all 16
-  bits share and that reaches no other register. The flops have only ``QN``
-  outputs, so full is a ``NOR4`` on each group of four ``QN`` outputs and a
-  ``NAND4`` on the four groups, and an ``AO22`` drives the old loads of EN
-  with EN and not full, or the reset. The reset therefore still clears a full
-  counter.
+* The drop counter's enable is the net that all 16 bits share and that
+  reaches no other register. Synthesis makes it either an enable, high for a
+  drop, or a hold, high while the count stays and low in reset, so the patch
+  evaluates bit 0's next state through the cells' Liberty functions with the
+  net at 0 and at 1 to find out which. The flops have only ``QN`` outputs, so
+  full is a ``NOR4`` on each group of four ``QN`` outputs and a ``NAND4`` on
+  the four groups (not full). An enable is replaced by enable and (not full
+  or the reset), in an ``AO22``. A hold is replaced by hold or (full and not
+  the reset), in a ``NOR2`` and an ``OR2``. The reset therefore still clears a
+  full counter. In run 30 the net is a hold.
 * The ring's outgoing byte changes in bits 1 and 0, from 01 to 10, when it
   carries the low byte of a read of address 0: position 3 of a read frame
   with the ring out of reset. Two ``NAND4`` on the address flops' ``QN``
