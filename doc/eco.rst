@@ -59,7 +59,8 @@ while the change order runs. ``eco/eco.tcl`` then runs in the router:
 #. It destroys the old wires of the 139 moved nets, routes them again
    globally and in detail, extracts, and times the ports again
    (``reports/eco_ports_moved.tsv``).
-#. Only if a north port now misses its budget does it repair: fill is
+#. Only if a north port now misses its budget, or comes within the setup
+   margin of it, does it repair: fill is
    removed, the router adds buffers and swaps threshold voltages on data nets
    (the hook in ``tools/``), every start cell that kept its master is locked
    during legalization so that only new cells move, the changed nets are
@@ -164,16 +165,21 @@ The grade's change order runs the same way with ``GRADE=1200`` (or the
 ``grade-`` prefix, as in ``make grade-eco-check``). It starts from
 ``build/imphal_cfi_1200``, builds in ``build/imphal_cfi_1200_eco``, is judged
 by ``signoff/imphal_cfi_1200_eco.toml`` and commits its views to
-``views/1200_eco``, so that run 18's folder and views stay as they are.
+``views/1200_eco``, so that the base's change order keeps its folder and
+views.
 ``make ports-table PORTS_DB=FILE`` writes the port tables of any routed
 database without rebuilding it.
 
 ``ECO_BASE`` points the script at another routed base folder, and
 ``signoff run signoff/imphal_cfi_eco.toml -D base=FOLDER`` judges the result
-against it. ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (ps, both 0) set the
-port slack below which the repair runs. A larger setup margin is only useful
-to exercise the repair, since the router then works on every endpoint under
-it and not only on the ports.
+against it. ``ECO_SETUP_MARGIN`` (10 ps, in ``scripts/eco.mk``) and
+``ECO_HOLD_MARGIN`` (0 ps) set the port slack below which the repair runs and
+which it aims for. The setup margin is there because the repair times SS and
+FF in one session, while the port check and sign-off time one corner a
+session and count the budgets from that corner's reference register. On the
+grade's change order of run 28 the two read ``in_valid`` 3.2 ps apart. The
+router then also works on every other endpoint under the margin, so it
+touched one whitener path there as well.
 
 Results and open items
 ----------------------
