@@ -125,4 +125,7 @@ its driver and so took away its old route on M5 and M6. Run 23 is the same
 change with the trim of step 3: it keeps that route, cuts it back on M1 to M4
 at the moved load only, and branches to the ``AO22`` from the M4 landing
 under the old via. Through the spares it meets setup with 102.7 ps at SS and
-hold with 72.7 ps at FF (``runs/16_metal_trim.rst``).
+hold with 72.7 ps at FF (``runs/16_metal_trim.rst``). Run 30, the change on
+the layout of the mended RTL, meets setup with 132.2 ps at SS and hold with
+74.2 ps at FF through its 15 spares (``make metal-timing``,
+``runs/20_mend.rst``).
