@@ -197,9 +197,15 @@ dense-ir-sweep:
 	  status=$$?; cat build/dense_ir_sweep.txt; exit $$status
 
 # The derivative's start passes only against its own target: held to the
-# base's 62%, or to a ceiling below its start, the check must fail
+# base's 62%, or to a ceiling a point below the start that the intact check
+# reads, the check must fail
 dense-floorplan-selftest:
-	@for case in "base" "70"; do \
+	@$(MAKE) --no-print-directory DENSE=1 check-floorplan LAST_DEF=build/$(DESIGN)_dense/final.def \
+	  FLOORPLAN_DEF=build/$(DESIGN)_dense/floorplan.def > build/$(DESIGN)_dense/floorplan_selftest_intact.log 2>&1 \
+	  || { echo "dense-floorplan-selftest: FAIL, the intact check fails"; exit 1; }
+	@start=$$(sed -n 's/^PASS utilization: \([0-9]*\)\.[0-9]*%.*/\1/p' build/$(DESIGN)_dense/floorplan_selftest_intact.log); \
+	[ -n "$$start" ] || { echo "dense-floorplan-selftest: FAIL, no start in the intact check's log"; exit 1; }; \
+	for case in "base" "$$((start - 1))"; do \
 	  if [ $$case = base ]; then extra=""; else extra="FLOORPLAN_START_MAX=$$case"; fi; \
 	  if $(MAKE) --no-print-directory DENSE=1 check-floorplan LAST_DEF=build/$(DESIGN)_dense/final.def \
 	       FLOORPLAN_DEF=build/$(DESIGN)_dense/floorplan.def $$( [ $$case = base ] && echo FLOORPLAN_START_MAX= ) $$extra \
