@@ -78,15 +78,23 @@ Records
   ``hold_buffers_run24.txt``, written by ``make dense-hold-table``
 * ``19_release.rst``: release 1.4, ``make signoff`` from a clean clone of the
   seven revisions with the release bars
+* ``20_mend.rst``: runs 25 to 31, every revision laid out again from the
+  mended RTL, the tests of the four defects, the change order's port repair
+  margin and the three layouts of the metal-only change;
+  ``hold_buffers_run25.txt``, ``hold_buffers_run27.txt`` and
+  ``hold_buffers_run31.txt`` (``make hold-table``, ``grade-hold-table`` and
+  ``dense-hold-table``), ``spares_run29.txt`` and ``spares_run30.txt``
+  (``make spare-report`` and ``metal-spare-report``)
+* ``21_rebuild.rst``: ``make signoff`` from a clean clone of runs 25 to 31,
+  which rebuilt them byte for byte but is not a release run
 * ``release_sums.txt``: the sums of the seven revisions' DEF and GDS files,
-  written by ``make release-sums-record`` from the build whose runs were
-  recorded (the derivative's two lines were appended by ``sha256sum`` from
-  run 24's build, since the other revisions' recorded builds were no longer
-  on the machine; the release run of release 1.4 compared all fourteen on a
-  clean rebuild), and compared by ``make release-sums``
+  written by ``make release-sums-record`` from the build of runs 25 to 31,
+  and compared by ``make release-sums``
 
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the
-base revision (run 17), the change-order revision (run 18), the 1.2 GHz
-grade (run 19), the change order on the grade (run 20), the spare-cell
-revision (run 21) and the metal-only change (run 23, which replaced run 22's
-figures).
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
+runs 25 to 31: the base (``imphal_cfi``), the change-order revision
+(``imphal_cfi_eco``), the 1.2 GHz grade (``imphal_cfi_1200``), the change
+order on the grade (``imphal_cfi_1200_eco``), the spare-cell revision
+(``imphal_cfi_spare``), the metal-only change (``imphal_cfi_metal``) and the
+derivative (``imphal_cfi_dense``). The figures of runs 17 to 24 are in the
+file's history and in their records.

@@ -31,3 +31,13 @@ run,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,slvt_pct,recor
 23,3,metal,17.3,0.0,9.0,-,0,12858.4,86759,0.0,16_metal_trim.rst
 24,3,route,17.9,0.0,11.1,2,0,13304.2,90715,0.0,
 24,3,final,19.3,0.0,11.0,-,-,13304.2,90715,0.0,18_dense.rst
+25,3,route,15.0,0.0,11.2,2,0,12940.3,87230,0.0,
+25,3,final,18.4,0.0,11.3,-,-,12940.3,87230,0.0,20_mend.rst
+26,3,eco,18.4,0.0,11.3,-,0,12940.3,87230,0.0,20_mend.rst
+27,3,route,9.6,0.0,10.6,0,0,13563.5,92277,0.0,
+27,3,final,8.5,0.0,10.3,-,-,13563.5,92277,0.0,20_mend.rst
+28,3,eco,9.0,0.0,10.3,-,0,13563.5,92277,0.0,20_mend.rst
+29,3,route,12.9,0.0,11.1,1,0,13084.7,88788,0.0,
+29,3,final,18.3,0.0,9.1,-,-,13084.7,88788,0.0,20_mend.rst
+31,3,route,11.1,0.0,11.2,8,0,13058.2,87894,0.0,
+31,3,final,13.8,0.0,10.9,-,-,13058.2,87894,0.0,20_mend.rst
