@@ -50,20 +50,20 @@ imphal_cfi_1200_eco,timed_endpoints,50318
 imphal_cfi_1200_eco,wire_length_um,559509
 imphal_cfi_dense,bench_gate_cycles,613
 imphal_cfi_dense,bench_lanes,3
-imphal_cfi_dense,cell_area_um2,13304.2
+imphal_cfi_dense,cell_area_um2,13058.2
 imphal_cfi_dense,core_area_um2,25964.1
 imphal_cfi_dense,die_area_um2,26708.2
 imphal_cfi_dense,excepted_endpoints,3436
 imphal_cfi_dense,exceptions,20
 imphal_cfi_dense,gate_interval_product,1836
-imphal_cfi_dense,hold_slack_ns,0.010884
+imphal_cfi_dense,hold_slack_ns,0.010728
 imphal_cfi_dense,max_delays_ns,0.9
 imphal_cfi_dense,period_ns,0.9
-imphal_cfi_dense,power_mw,128.404
-imphal_cfi_dense,setup_slack_ns,0.026436
-imphal_cfi_dense,synth_cells,84260
+imphal_cfi_dense,power_mw,127.768
+imphal_cfi_dense,setup_slack_ns,0.021494
+imphal_cfi_dense,synth_cells,80788
 imphal_cfi_dense,timed_endpoints,50318
-imphal_cfi_dense,wire_length_um,536077
+imphal_cfi_dense,wire_length_um,529112
 imphal_cfi_eco,bench_gate_cycles,613
 imphal_cfi_eco,bench_lanes,3
 imphal_cfi_eco,cell_area_um2,12940.3
@@ -83,20 +83,20 @@ imphal_cfi_eco,timed_endpoints,50318
 imphal_cfi_eco,wire_length_um,537497
 imphal_cfi_metal,bench_gate_cycles,613
 imphal_cfi_metal,bench_lanes,3
-imphal_cfi_metal,cell_area_um2,12858.4
+imphal_cfi_metal,cell_area_um2,13084.7
 imphal_cfi_metal,core_area_um2,29392.8
 imphal_cfi_metal,die_area_um2,30184.2
 imphal_cfi_metal,excepted_endpoints,3436
 imphal_cfi_metal,exceptions,20
 imphal_cfi_metal,gate_interval_product,1836
-imphal_cfi_metal,hold_slack_ns,0.008969
+imphal_cfi_metal,hold_slack_ns,0.009004
 imphal_cfi_metal,max_delays_ns,0.9
 imphal_cfi_metal,period_ns,0.9
-imphal_cfi_metal,power_mw,127.071
-imphal_cfi_metal,setup_slack_ns,0.017348
-imphal_cfi_metal,synth_cells,84260
+imphal_cfi_metal,power_mw,127.306
+imphal_cfi_metal,setup_slack_ns,0.024844
+imphal_cfi_metal,synth_cells,80788
 imphal_cfi_metal,timed_endpoints,50318
-imphal_cfi_metal,wire_length_um,522931
+imphal_cfi_metal,wire_length_um,531370
 imphal_cfi_spare,bench_gate_cycles,613
 imphal_cfi_spare,bench_lanes,3
 imphal_cfi_spare,cell_area_um2,13084.7
