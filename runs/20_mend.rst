@@ -153,3 +153,37 @@ run 27 (948 on run 19), 1,115 on run 29 and 1,175 on run 31 (1,289 on run 24)
 (``runs/hold_buffers_run25.txt``, ``hold_buffers_run27.txt``,
 ``hold_buffers_run31.txt``). Spares: ``runs/spares_run29.txt`` and
 ``runs/spares_run30.txt``.
+
+Sign-off
+--------
+
+Each revision's whole run, ``signoff run signoff/NAME.toml -j 6 --record``
+in the working build, two side by side, ended in SIGNOFF PASS and wrote its
+figures to ``runs/signoff.csv`` (``record`` is not compared in a run that
+writes it). The first run of the change order was ended by the kernel's
+out-of-memory killer beside two other runs and was made again. Against the
+runs of release 1.4:
+
+.. code-block:: text
+
+   revision            run     setup SS   hold SS   hold FF   drop VDD/VSS   power
+   base                17 ->25  +28.1 +24.1  +32.2 +33.5  +10.4 +10.4  1.85/1.54 1.54/1.51  127.0 128.1
+   change order        18 ->26  +28.1 +24.1  +32.2 +33.5  +10.4 +10.4  1.85/1.54 1.54/1.51  127.0 128.1
+   1.2 GHz grade       19 ->27  +20.3 +14.8  +34.2 +31.1  +11.0 +10.0  1.71/1.63 1.67/1.63  139.3 138.5
+   grade change order  20 ->28  +20.3 +16.7      - +31.1  +11.0 +10.0  1.71/1.63 1.67/1.63  139.3 138.5
+   spare-cell          21 ->29  +17.4 +24.8  +27.3 +27.5   +9.0  +9.0  1.67/1.54 1.54/1.51  127.1 127.3
+   metal-only change   23 ->30  +17.3 +24.8  +27.3 +27.5   +9.0  +9.0  1.67/1.54 1.54/1.51  127.1 127.3
+   derivative          24 ->31  +26.4 +21.5  +32.2 +31.5  +10.9 +10.7  2.13/1.43 2.13/1.41  128.4 127.8
+
+Slack in ps (func mode), drop in percent, power in mW at TT on the workload
+(an estimate, typical-only SRAM views). The worst egress setup of the grade's
+change order is +47.5 ps at SS (+45.0 on run 20).
+
+Not done on these runs: the derivative's drop was judged only at 5/4 pitch
+east, the offset that was worst of 32 on run 24, and the sweep over the 32
+offsets was not repeated; run 24's analysis of the derivative's regions was
+not repeated; no extra DRC draws (``--seed``) were made, so of the 21
+windows that hold run 30's changed wiring the whole run's draw took 4 and 17
+were judged by the router's full rule check and sign-off's ``routing`` and
+``lvs`` alone (``make metal-windows``); and no release run has been made of
+runs 25 to 31 (``runs/21_rebuild.rst``).

@@ -24,7 +24,7 @@ slvt_pct    Share of the standard cells on SLVT
 Placement and clock-tree rows are timed on estimated wires, route rows on
 global routes, and final rows on parasitics extracted by the router with the
 platform's rules. None of them is a sign-off figure, but for the row of
-runs 22 and 23 (``metal``), whose slack figures are sign-off's. Every SRAM has a
+runs 22, 23 and 30 (``metal``), whose slack figures are sign-off's. Every SRAM has a
 typical-only timing view, so each figure that involves an SRAM is an
 estimate.
 

@@ -39,5 +39,6 @@ run,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,slvt_pct,recor
 28,3,eco,9.0,0.0,10.3,-,0,13563.5,92277,0.0,20_mend.rst
 29,3,route,12.9,0.0,11.1,1,0,13084.7,88788,0.0,
 29,3,final,18.3,0.0,9.1,-,-,13084.7,88788,0.0,20_mend.rst
+30,3,metal,24.8,0.0,9.0,-,0,13084.7,88788,0.0,20_mend.rst
 31,3,route,11.1,0.0,11.2,8,0,13058.2,87894,0.0,
 31,3,final,13.8,0.0,10.9,-,-,13058.2,87894,0.0,20_mend.rst
