@@ -6,11 +6,10 @@ Imphal-CFI is one slice of the clutter-filter integrator, and the chip holds
 neighbour, returns one result beat per range gate on the same edge, and hangs
 on a byte-wide register ring that runs through all slices on its own clock.
 The block is laid out flat in ASAP7 as ``imphal_cfi`` and is delivered in two
-revisions. The base revision is run 17 in ``runs/runs.csv``
-(``runs/09_clock_and_scan.rst``). The change-order revision is run 18, which
-is run 17 with the egress pins moved east and larger port delays
-(``doc/eco.rst``). Both passed sign-off at their own
-budgets, and every figure below names the run that gave it.
+revisions. The base revision is run 25 in ``runs/runs.csv``. The change-order
+revision is run 26, which is run 25 with the egress pins moved east and larger
+port delays (``doc/eco.rst``). Both passed sign-off at their own budgets, and
+every figure below names the run that gave it.
 
 Hand-off views
 --------------
@@ -26,8 +25,8 @@ would otherwise be counted into every arc of the model.
    :header-rows: 1
 
    * - View
-     - Base revision (run 17)
-     - Change-order revision (run 18)
+     - Base revision (run 25)
+     - Change-order revision (run 26)
    * - GDS
      - ``build/imphal_cfi/final.gds``
      - ``build/imphal_cfi_eco/eco.gds``
@@ -115,24 +114,24 @@ North edge, pins on M5, listed west to east, with the x of each pin's centre
      - Pitch, um
    * - ``in_data[0..127]``, ``in_tag[0..7]``, ``in_last``, ``in_valid``,
        ``in_ready``
-     - 17 and 18
+     - 25 and 26
      - 9.996
      - 89.484
      - 0.576
    * - ``out_data[0..127]``, ``out_tag[0..7]``, ``out_last``, ``out_valid``,
        ``out_ready``
-     - 17
+     - 25
      - 125.004
      - 184.620
      - 0.432
    * - the same egress group
-     - 18
+     - 26
      - 164.988
      - 224.604
      - 0.432
 
 West edge, pins on M4, listed south to north, with the y of each pin's centre
-(run 17, the same in run 18). Within each range the pins follow one another
+(run 25, the same in run 26). Within each range the pins follow one another
 at 2.112 or 2.160 um, the nearest M4 tracks to an even spread.
 
 .. list-table::
@@ -159,7 +158,7 @@ at x = 0.012 um with a pitch of 0.048 um, and 40 um is 833.3 tracks, so a move
 of exactly 40 um would take every egress pin off its track. The script moves
 each pin by 833 tracks instead, which is 39.984 um, keeping the layer, the
 pin size, the 0.432 um pitch and the order. The group then ends 21.1 um from
-the north-east corner (run 18).
+the north-east corner (run 26).
 
 The neighbour has to move its matching pins by the same 39.984 um. A move of
 40.000 um on its side would leave every pair 16 nm apart, a third of a track,
@@ -190,7 +189,7 @@ Layers and keep-outs
    * - M9
      - supply straps only, which are the block's supply pins
 
-Sign-off found no net above M7 (run 17). The LEF abstract obstructs every
+Sign-off found no net above M7 (run 25). The LEF abstract obstructs every
 layer from M1 to M9 over the whole outline, pins excepted, so nothing of the
 chip routes over the block. The top reaches each pin from outside the edge,
 on the pin's own layer.
@@ -227,14 +226,14 @@ rail at 75 points where those pads meet the straps (``[power]`` in
    :header-rows: 1
 
    * - Figure
-     - Run 17
-     - Run 18
+     - Run 25
+     - Run 26
    * - Static drop, ``VDD`` (limit 3%)
-     - 1.85% (12.9 mV)
-     - 1.85% (12.9 mV)
+     - 1.54% (10.8 mV)
+     - 1.54% (10.8 mV)
    * - Static drop, ``VSS`` (limit 3%)
-     - 1.54% (10.8 mV)
-     - 1.54% (10.8 mV)
+     - 1.51% (10.6 mV)
+     - 1.51% (10.6 mV)
 
 The chip's bump map must put a bump of the right net at each of those 18
 places, with the slice's origin on the grid as above. If the chip's bumps lie
@@ -265,42 +264,42 @@ port budgets count from.
    * - ``clk``
      - SS
      - 11,168
-     - 315.1, 320.8, 332.3
-     - 17.2
-     - 345.4
+     - 312.2, 320.9, 335.9
+     - 23.7
+     - 344.7
    * - ``clk``
      - TT
      - 11,168
      - not reported
      - not reported
-     - 256.2
+     - 255.5
    * - ``clk``
      - FF
      - 11,168
-     - 186.0, 190.2, 199.8
-     - 13.8
-     - 205.1
+     - 182.1, 190.2, 202.3
+     - 20.2
+     - 204.1
    * - ``ring_clk``
      - SS
      - 906
-     - 263.9, 266.7, 274.9
-     - 11.0
-     - 284.7
+     - 250.4, 254.0, 257.8
+     - 7.4
+     - 271.3
    * - ``ring_clk``
      - TT
      - 906
      - not reported
      - not reported
-     - 205.6
+     - 202.4
    * - ``ring_clk``
      - FF
      - 906
-     - 148.3, 151.1, 157.3
-     - 9.0
-     - 161.3
+     - 150.8, 152.6, 156.4
+     - 5.6
+     - 162.8
 
-All figures are from run 17. The change order froze the clock tree, and run
-18's sign-off gave the same mean arrivals within 0.1 ps.
+All figures are from run 25. The change order froze the clock tree, and
+run 26's sign-off gave the same mean arrivals within 0.1 ps.
 
 Every port delay in the block's constraints counts from the mean clock
 arrival at the registers, not from the clock pin (``constraints/func.sdc``,
@@ -316,11 +315,12 @@ against that mean arrival. It can take the block's ``clk`` pin as a sink whose
 insertion delay is the mean arrival of the table above, at each corner. For
 the 1.2 GHz grade it takes that figure from the grade's sign-off run. The
 Liberty models give the spread of arrivals inside the block as the minimum and
-maximum clock tree paths of ``clk`` (226.1 and 353.0 ps at SS and the fastest
-input transition, run 17). The shortest paths are those to the SRAM clock
+maximum clock tree paths of ``clk`` (230.2 and 354.6 ps at SS and the fastest
+input transition, run 25). The shortest paths are those to the SRAM clock
 pins, which the tree clocks ahead of the flops. The block keeps its own port
-registers within 45 ps of the mean, and did so within 9.0 ps at SS in run 17. The ring ports have
-4.5 ns of each 10 ns period, so ``ring_clk`` needs no balancing beyond hold.
+registers within 45 ps of the mean, and did so within 11.3 ps at SS in run 25.
+The ring ports have 4.5 ns of each 10 ns period, so ``ring_clk`` needs no
+balancing beyond hold.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -342,8 +342,8 @@ registers within 45 ps of the mean, and did so within 9.0 ps at SS in run 17. Th
      - 4.5 ns
 
 Every port also has a minimum delay of 0, so the neighbour may launch on the
-clock edge. The worst egress output setup slack at SS was +280.2 ps in run
-17 and +72.6 ps in run 18.
+clock edge. The worst egress output setup slack at SS was +261.3 ps in run 25
+and +91.0 ps in run 26 (``out_data[3]``).
 
 Resets and start-up
 -------------------
@@ -403,20 +403,20 @@ bit it passes on, and a chain of odd length delivers its input inverted.
      - Clock
      - Flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 3, 4, 5, 9, 10, 11, 12, 13
+   * - 3, 9, 14
      - ``clk``
-     - 758, 732, 756, 732, 738, 748, 736, 746, 754
+     - 742, 726, 732
      - true
-   * - 1, 2, 6, 7, 8, 14
+   * - 0, 1, 2, 4, 5, 6, 7, 8, 10, 11, 12, 13
      - ``clk``
-     - 735, 745, 743, 753, 757, 735
+     - 747, 741, 743, 753, 745, 751, 739, 747, 753, 737, 761, 751
      - inverted
    * - 15
      - ``ring_clk``
      - 906
      - true
 
-These are run 17's chains (``build/imphal_cfi/reports/scan_chains.txt``),
+These are run 25's chains (``build/imphal_cfi/reports/scan_chains.txt``),
 12,074 flops in all, and the change order kept them. The order of the flops
 in each chain is in ``build/imphal_cfi/scan_chains.tsv`` (chain, clock,
 position, instance), which pattern generation needs.
@@ -426,7 +426,7 @@ input and opens every clock gate, and holds ``rst_n`` and ``ring_rst_n``
 high. It drives ``scan_in[15:0]``, pulses ``clk`` and ``ring_clk`` at 10 ns,
 and reads ``scan_out[15:0]``. The shift mode (``constraints/shift.sdc``)
 gives every port 4.5 ns of the 10 ns period and a minimum delay of 0. In
-run 17, sign-off found a shift setup slack of +596.4 ps at SS and a hold
+run 25, sign-off found a shift setup slack of +629.4 ps at SS and a hold
 slack of +10.4 ps at FF. In functional mode ``scan_en`` must be 0.
 
 ``make scan-shift`` shifts a stream through every chain of the routed netlist
@@ -444,11 +444,11 @@ from a simulation without cell delays, so glitch power is left out.
    :header-rows: 1
 
    * - Figure
-     - Run 17
-     - Run 18
+     - Run 25
+     - Run 26
    * - Total power on the workload
-     - 127.0 mW
-     - 127.0 mW
+     - 128.1 mW
+     - 128.1 mW
    * - SRAMs
      - 105.4 mW
      - 105.4 mW
@@ -456,11 +456,11 @@ from a simulation without cell delays, so glitch power is left out.
      - 9.9 mW
      - 9.9 mW
    * - Logic
-     - 7.0 mW
-     - 7.0 mW
+     - 7.1 mW
+     - 7.1 mW
    * - Clock tree
-     - 4.7 mW
-     - 4.7 mW
+     - 5.7 mW
+     - 5.7 mW
 
 The SRAM figure is each SRAM's Liberty power, about 3 mW, plus the power that
 the specification assumes at full rate: 2.5 mW for each 256x32 bank and 1 mW
@@ -479,8 +479,7 @@ Not checked
 The views were checked only against the build, by the ``rebuilt`` check of
 both sign-off configurations. No chip-level flow has read them, and no flat
 timing of a top with them has been run. The DRC deck ran on 65 of the die's
-325 windows in each sign-off run, and further draws on run 17 are in
-``runs/10_release.rst``.
+325 windows in each sign-off run.
 
 1.2 GHz speed grade
 -------------------
@@ -489,13 +488,13 @@ The 1.2 GHz grade is the base revision with ``clk`` at 833 ps in place of
 900 ps. It has the same RTL, outline, pins, power grid and port budgets as
 the base, but it is synthesized, placed and routed again at 833 ps, so the
 netlist, the clock tree and the timing models differ. Its routed database is
-run 19, and that of the base is run 17. ``make grade-build`` builds it in
+run 27, and that of the base is run 25. ``make grade-build`` builds it in
 ``build/imphal_cfi_1200``, which holds its GDS (``final.gds``), netlist and
 SPEF (``views/imphal_cfi.v`` and ``views/imphal_cfi.spef``). ``make
 grade-commit-views`` copies its LEF, SDC and Liberty files to ``views/1200``,
 and the ``rebuilt`` check of ``signoff/imphal_cfi_1200.toml`` holds them to
-the build. Every figure in this section compares ``views/1200`` (run 19) with
-``views/base`` (run 17), unless it names another file of the two builds.
+the build. Every figure in this section compares ``views/1200`` (run 27) with
+``views/base`` (run 25), unless it names another file of the two builds.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -522,8 +521,8 @@ pins, which are one core period each.
    :header-rows: 1
 
    * - Constraint
-     - Run 17
-     - Run 19
+     - Run 25
+     - Run 27
    * - Period of ``clk``
      - 900 ps
      - 833 ps
@@ -532,11 +531,11 @@ pins, which are one core period each.
      - 900 ps
      - 833 ps
    * - Reference register of the port delays on ``clk`` (586 lines)
-     - ``u_corner_turn.bank_address[11][7]$_DFF_P_``
-     - ``gen_lane[0].u_lane.u_multiplier.partial_low[13]$_DFF_P_``
+     - ``gen_lane[0].u_lane.u_fit.count[0]$_DFFE_PP_``
+     - ``u_spectral.u_fft.u_line2.word[0][32]$_DFF_P_``
    * - Reference register of the port delays on ``ring_clk`` (38 lines)
-     - ``u_ring.coef[5].value[16]$_DFF_P_``
-     - ``u_ring.coef[5].value[0]$_DFF_P_``
+     - ``u_ring.coef[5].value[10]$_DFF_P_``
+     - ``u_ring.window[8].value[0]$_DFF_P_``
    * - Ingress and egress delays, ring port delays
      - 360 ps, 4.5 ns, minimum 0
      - the same
@@ -568,149 +567,149 @@ are negative.
    :header-rows: 1
 
    * - Pins and arc, ps unless marked
-     - SS, run 17
-     - SS, run 19
-     - TT, run 17
-     - TT, run 19
-     - FF, run 17
-     - FF, run 19
+     - SS, run 25
+     - SS, run 27
+     - TT, run 25
+     - TT, run 27
+     - FF, run 25
+     - FF, run 27
    * - ``in_data``, ``in_tag``, ``in_last``, ``in_valid`` (138 pins), setup
-     - -45.5 / -100.5
-     - -57.6 / -128.0
-     - -52.1 / -98.0
-     - -61.0 / -115.8
-     - -49.2 / -88.9
-     - -61.8 / -103.2
+     - 7.0 / -116.8
+     - -37.6 / -129.5
+     - -16.4 / -106.3
+     - -53.3 / -122.4
+     - -27.7 / -96.3
+     - -56.8 / -110.5
    * - the same, hold
-     - 238.7 / 201.2
-     - 268.3 / 229.7
-     - 184.9 / 162.9
-     - 209.6 / 182.2
-     - 155.2 / 142.7
-     - 171.9 / 155.6
+     - 246.1 / 215.7
+     - 272.2 / 240.6
+     - 193.4 / 172.1
+     - 216.2 / 195.3
+     - 161.0 / 146.8
+     - 182.6 / 169.3
    * - the same, capacitance, fF
-     - 0.86 / 0.63
-     - 0.90 / 0.64
-     - 0.89 / 0.66
-     - 0.93 / 0.67
-     - 0.93 / 0.70
-     - 0.97 / 0.71
+     - 1.02 / 0.63
+     - 0.93 / 0.64
+     - 1.05 / 0.65
+     - 0.96 / 0.67
+     - 1.09 / 0.70
+     - 1.00 / 0.71
    * - ``in_ready``, clock to output, late
-     - 572.1
-     - 616.8
-     - 405.8
-     - 442.5
-     - 311.1
-     - 341.3
+     - 580.0
+     - 664.2
+     - 414.2
+     - 477.2
+     - 319.6
+     - 370.0
    * - ``in_ready``, clock to output, early
-     - 538.7
-     - 600.0
-     - 388.3
-     - 430.3
-     - 301.2
-     - 332.5
+     - 547.7
+     - 634.9
+     - 397.0
+     - 460.0
+     - 309.3
+     - 358.6
    * - ``out_data``, ``out_tag``, ``out_last``, ``out_valid`` (138 pins),
        clock to output, late
-     - 571.9 / 519.2
-     - 617.6 / 529.4
-     - 404.6 / 371.5
-     - 435.3 / 380.3
-     - 309.9 / 287.7
-     - 331.2 / 295.1
+     - 596.8 / 537.3
+     - 644.9 / 589.1
+     - 421.7 / 382.9
+     - 456.8 / 423.4
+     - 322.6 / 295.4
+     - 351.1 / 328.6
    * - the same, clock to output, early
-     - 477.5 / 491.8
-     - 475.8 / 502.7
-     - 346.7 / 355.9
-     - 349.5 / 365.0
-     - 270.9 / 277.6
-     - 276.0 / 285.0
+     - 474.4 / 503.9
+     - 542.6 / 559.8
+     - 344.8 / 365.6
+     - 396.1 / 407.2
+     - 269.7 / 284.5
+     - 309.6 / 317.7
    * - ``out_ready``, setup
-     - -98.2
-     - -116.0
-     - -91.3
-     - -106.0
-     - -83.8
-     - -94.6
+     - -91.7
+     - -156.8
+     - -86.7
+     - -136.8
+     - -78.2
+     - -119.9
    * - ``out_ready``, hold
-     - 216.9
-     - 235.6
-     - 176.0
-     - 191.0
-     - 147.8
-     - 160.9
+     - 222.3
+     - 289.4
+     - 178.8
+     - 229.9
+     - 149.8
+     - 190.4
    * - ``out_ready``, capacitance, fF
      - 0.62
-     - 0.62
+     - 0.61
      - 0.65
-     - 0.65
+     - 0.64
      - 0.69
-     - 0.69
+     - 0.68
    * - ``ring_in_data``, ``ring_in_frame`` (9 pins), setup
-     - 435.3 / 282.0
-     - 460.9 / 306.9
-     - 273.3 / 173.3
-     - 290.9 / 189.6
-     - 191.2 / 120.0
-     - 197.7 / 126.3
+     - 435.6 / 360.1
+     - 453.9 / 301.2
+     - 279.6 / 223.7
+     - 282.3 / 184.4
+     - 196.3 / 152.7
+     - 188.5 / 120.3
    * - the same, hold
-     - 196.9 / 166.0
-     - 230.3 / 205.5
-     - 144.3 / 121.5
-     - 171.7 / 153.6
-     - 114.0 / 97.4
-     - 136.6 / 122.3
+     - 185.7 / 147.8
+     - 189.4 / 170.9
+     - 140.5 / 120.7
+     - 141.4 / 131.8
+     - 114.1 / 98.8
+     - 115.6 / 108.1
    * - the same, capacitance, fF
-     - 20.07 / 15.41
-     - 19.34 / 14.58
-     - 20.09 / 15.45
-     - 19.38 / 14.61
-     - 20.14 / 15.52
-     - 19.45 / 14.65
+     - 14.07 / 10.17
+     - 20.37 / 15.19
+     - 14.11 / 10.22
+     - 20.41 / 15.23
+     - 14.18 / 10.28
+     - 20.48 / 15.29
    * - ``ring_out_data``, ``ring_out_frame`` (9 pins), clock to output,
        late
-     - 675.9 / 546.3
-     - 674.8 / 590.5
-     - 466.0 / 382.2
-     - 475.3 / 422.0
-     - 347.3 / 288.8
-     - 362.8 / 327.1
+     - 635.8 / 593.0
+     - 670.5 / 543.5
+     - 447.2 / 428.5
+     - 468.2 / 386.0
+     - 340.7 / 330.0
+     - 354.9 / 300.9
    * - the same, clock to output, early
-     - 519.3 / 527.3
-     - 529.4 / 570.3
-     - 365.3 / 371.4
-     - 383.7 / 410.8
-     - 277.0 / 280.9
-     - 297.1 / 317.5
+     - 489.5 / 572.9
+     - 509.9 / 528.5
+     - 355.9 / 414.3
+     - 364.7 / 376.3
+     - 277.7 / 319.9
+     - 280.3 / 292.3
    * - ``ring_rst_n``, setup
-     - -165.1
-     - -205.2
-     - -128.9
-     - -159.6
-     - -106.8
-     - -132.0
+     - -169.2
+     - -164.2
+     - -134.3
+     - -132.2
+     - -112.9
+     - -111.0
    * - ``scan_out`` (16 pins), clock to output, late
-     - 605.8 / 532.0
-     - 645.8 / 562.2
-     - 441.0 / 380.1
-     - 462.0 / 403.1
-     - 348.0 / 293.5
-     - 357.1 / 311.2
+     - 589.4 / 542.5
+     - 849.7 / 593.0
+     - 423.0 / 389.9
+     - 607.2 / 430.1
+     - 328.9 / 302.5
+     - 466.3 / 335.6
    * - the same, clock to output, early
-     - 441.9 / 513.7
-     - 477.1 / 539.3
-     - 320.5 / 368.9
-     - 348.9 / 389.1
-     - 245.0 / 285.3
-     - 274.3 / 302.0
+     - 474.5 / 523.0
+     - 437.9 / 574.1
+     - 341.1 / 376.9
+     - 318.3 / 417.4
+     - 263.7 / 293.4
+     - 248.6 / 326.5
    * - ``scan_in`` (16 pins), capacitance, fF
-     - 0.61 / 0.60
-     - 0.62 / 0.60
-     - 0.64 / 0.63
-     - 0.65 / 0.63
-     - 0.68 / 0.67
-     - 0.69 / 0.68
+     - 0.68 / 0.60
+     - 3.25 / 0.60
+     - 0.72 / 0.63
+     - 3.28 / 0.63
+     - 0.79 / 0.67
+     - 3.32 / 0.67
    * - ``scan_en``, capacitance, fF
-     - 0.72
+     - 0.71
      - 0.71
      - 0.76
      - 0.75
@@ -721,101 +720,104 @@ are negative.
    :header-rows: 1
 
    * - Pin and arc, ps unless marked
-     - SS, run 17
-     - SS, run 19
-     - TT, run 17
-     - TT, run 19
-     - FF, run 17
-     - FF, run 19
+     - SS, run 25
+     - SS, run 27
+     - TT, run 25
+     - TT, run 27
+     - FF, run 25
+     - FF, run 27
    * - ``clk``, minimum period
-     - 878.4
-     - 819.0
-     - 679.2
-     - 638.3
-     - 594.7
-     - 562.5
+     - 881.6
+     - 824.5
+     - 694.8
+     - 640.0
+     - 602.6
+     - 564.2
    * - ``clk``, minimum pulse width
-     - 133.2
-     - 141.5
-     - 87.6
-     - 92.2
-     - 63.9
-     - 65.6
+     - 137.8
+     - 153.3
+     - 90.4
+     - 98.3
+     - 68.8
+     - 69.5
    * - ``clk``, shortest clock tree path
-     - 231.9
-     - 245.0
-     - 175.3
-     - 184.1
-     - 142.0
-     - 148.3
+     - 236.0
+     - 293.5
+     - 177.5
+     - 218.6
+     - 142.5
+     - 174.8
    * - ``clk``, longest clock tree path
-     - 385.6
-     - 410.1
-     - 284.0
-     - 299.4
-     - 226.4
-     - 238.4
+     - 395.0
+     - 467.0
+     - 288.5
+     - 336.6
+     - 228.8
+     - 264.7
    * - ``clk``, capacitance, fF
-     - 1.27
-     - 1.26
-     - 1.36
-     - 1.35
-     - 1.50
-     - 1.49
+     - 1.30
+     - 3.51
+     - 1.39
+     - 3.60
+     - 1.53
+     - 3.74
    * - ``rst_n``, setup to ``clk``
-     - -248.2
-     - -258.0
-     - -192.5
-     - -200.2
-     - -156.0
-     - -164.2
+     - -243.8
+     - -283.3
+     - -188.7
+     - -220.3
+     - -155.2
+     - -180.3
    * - ``ring_clk``, minimum period
-     - 1369.0
-     - 1282.3
-     - 918.0
-     - 859.5
-     - 667.8
-     - 623.1
+     - 1490.8
+     - 1298.1
+     - 1002.8
+     - 874.0
+     - 731.7
+     - 637.2
    * - ``ring_clk``, minimum pulse width
-     - 120.2
-     - 138.0
-     - 78.1
-     - 85.6
-     - 57.2
-     - 59.5
+     - 125.4
+     - 121.1
+     - 79.4
+     - 78.9
+     - 57.4
+     - 56.2
    * - ``ring_clk``, shortest clock tree path
-     - 250.1
-     - 299.9
-     - 185.9
-     - 223.8
-     - 148.1
-     - 179.5
+     - 261.3
+     - 257.4
+     - 197.9
+     - 194.2
+     - 159.8
+     - 156.7
    * - ``ring_clk``, longest clock tree path
-     - 302.7
-     - 350.4
-     - 215.4
-     - 252.5
-     - 167.3
-     - 199.0
+     - 305.3
+     - 301.2
+     - 222.9
+     - 220.0
+     - 177.0
+     - 175.1
    * - ``ring_clk``, capacitance, fF
-     - 12.68
-     - 4.75
-     - 12.77
-     - 4.84
-     - 12.91
-     - 4.98
+     - 1.96
+     - 1.53
+     - 2.05
+     - 1.62
+     - 2.19
+     - 1.76
 
-The grade's trees are longer, so most arcs move by about the change in
-insertion delay. At SS the worst ingress hold figure rises by 29.6 ps to
-268.3 ps, and the worst egress clock-to-output rises by 45.7 ps to 617.6 ps.
-The model's minimum period of ``clk`` at SS is 819.0 ps, which leaves 14.0 ps
-under the grade's 833 ps, against 21.6 ps under 900 ps in the base. The
-``ring_clk`` pin loads its driver with 4.75 fF in place of 12.68 fF at SS.
+The grade's ``clk`` tree is longer, so most arcs on ``clk`` move by about the
+change in insertion delay. At SS the worst ingress hold figure rises by
+26.1 ps to 272.2 ps, and the worst egress clock-to-output rises by 48.2 ps to
+644.9 ps. The model's minimum period of ``clk`` at SS is 824.5 ps, which
+leaves 8.5 ps under the grade's 833 ps, against 18.4 ps under 900 ps in the
+base. The ``clk`` pin loads its driver with 3.51 fF in place of 1.30 fF at
+SS, and ``scan_in[2]`` with 3.25 fF. The grade's ``ring_clk`` tree is a little
+shorter than the base's, and its pin loads the driver with 1.53 fF in place
+of 1.96 fF.
 
 Clock tree
 ~~~~~~~~~~
 
-The clock figures under Clocks above are run 17's. ``make clock-report`` on
+The clock figures under Clocks above are run 25's. ``make clock-report`` on
 the two builds (``reports/clock_ss.txt`` and ``reports/clock_ff.txt``) gives
 the early arrivals at the flops on extracted wires:
 
@@ -824,40 +826,43 @@ the early arrivals at the flops on extracted wires:
 
    * - Clock
      - Corner
-     - Run 17, ps (min, mean, max)
-     - Run 17 skew, ps
-     - Run 19, ps (min, mean, max)
-     - Run 19 skew, ps
+     - Run 25, ps (min, mean, max)
+     - Run 25 skew, ps
+     - Run 27, ps (min, mean, max)
+     - Run 27 skew, ps
    * - ``clk``
      - SS
-     - 315.1, 320.8, 332.3
+     - 312.2, 320.9, 335.9
+     - 23.7
+     - 381.1, 387.5, 398.3
      - 17.2
-     - 326.6, 336.8, 352.5
-     - 25.9
    * - ``clk``
      - FF
-     - 186.0, 190.2, 199.8
-     - 13.8
-     - 193.4, 200.3, 209.9
-     - 16.5
+     - 182.1, 190.2, 202.3
+     - 20.2
+     - 222.9, 228.8, 238.2
+     - 15.3
    * - ``ring_clk``
      - SS
-     - 263.9, 266.7, 274.9
-     - 11.0
-     - 294.8, 296.8, 300.3
-     - 5.5
+     - 250.4, 254.0, 257.8
+     - 7.4
+     - 245.6, 249.0, 255.4
+     - 9.9
    * - ``ring_clk``
      - FF
-     - 148.3, 151.1, 157.3
-     - 9.0
-     - 172.6, 174.7, 180.4
-     - 7.8
+     - 150.8, 152.6, 156.4
+     - 5.6
+     - 147.3, 149.7, 153.6
+     - 6.3
 
-The mean arrival on ``clk`` is 16.0 ps later at SS and 10.1 ps later at FF
-than in the base. The top must balance its registers on the ingress and
-egress paths against the grade's arrival, not the base's. The mean arrival
-that the port budgets count from comes from the grade's sign-off run
-(``signoff/imphal_cfi_1200.toml``).
+The mean arrival on ``clk`` is 66.6 ps later at SS and 38.6 ps later at FF
+than in the base, and that on ``ring_clk`` 5.0 ps and 2.9 ps earlier. The top
+must balance its registers on the ingress and egress paths against the grade's
+arrival, not the base's. The mean arrival that the port budgets count from,
+from the grade's sign-off run (``signoff/imphal_cfi_1200.toml``), is 414.2 ps
+at SS, 306.5 ps at TT and 244.8 ps at FF on ``clk``, and 266.4, 198.9 and
+160.1 ps on ``ring_clk``. The grade keeps its port registers within 7.8 ps of
+the mean at SS.
 
 Scan
 ~~~~
@@ -865,7 +870,7 @@ Scan
 The scan chains of the grade are stitched after its clock tree is built, as
 in the base, so they follow the new leaf clusters. They are still 16 chains
 of 12,074 flops, with chain 15 on ``ring_clk``, but their lengths differ from
-run 17's and with them the polarity of several chains. Run 19's chains
+run 25's and with them the polarity of several chains. Run 27's chains
 (``build/imphal_cfi_1200/reports/scan_chains.txt``) are:
 
 .. list-table::
@@ -875,13 +880,13 @@ run 17's and with them the polarity of several chains. Run 19's chains
      - Clock
      - Flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 2, 3, 5, 6, 7, 8, 14
+   * - 0, 3, 4, 8, 9, 12, 13
      - ``clk``
-     - 742, 752, 736, 756, 748, 750, 742, 756, 744
+     - 750, 752, 750, 744, 748, 740, 756
      - true
-   * - 4, 9, 10, 11, 12, 13
+   * - 1, 2, 5, 6, 7, 10, 11, 14
      - ``clk``
-     - 729, 737, 739, 745, 743, 749
+     - 735, 741, 739, 749, 741, 749, 739, 735
      - inverted
    * - 15
      - ``ring_clk``
@@ -890,7 +895,7 @@ run 17's and with them the polarity of several chains. Run 19's chains
 
 Pattern generation for the grade needs the flop order in
 ``build/imphal_cfi_1200/scan_chains.tsv``, not that of the base. ``make
-grade-scan-shift`` shifted a stream through every chain of run 19's routed
+grade-scan-shift`` shifted a stream through every chain of run 27's routed
 netlist and found these lengths and polarities.
 
 Cells
@@ -903,17 +908,17 @@ standard cells without macros and physical cells:
    :header-rows: 1
 
    * - Cells
-     - Run 17
-     - Run 19
+     - Run 25
+     - Run 27
    * - All
-     - 85,615
-     - 93,082
+     - 87,230
+     - 92,277
    * - RVT
-     - 45,761 (53.5%)
-     - 40,662 (43.7%)
+     - 47,895 (54.9%)
+     - 40,102 (43.5%)
    * - LVT
-     - 39,854 (46.5%)
-     - 52,420 (56.3%)
+     - 39,335 (45.1%)
+     - 52,175 (56.5%)
    * - SLVT
      - 0 (0.0%)
      - 0 (0.0%)
@@ -923,9 +928,10 @@ Neither build uses SLVT cells, so both are well inside the limit of 25%.
 Power
 ~~~~~
 
-The power figures under Power above are those of runs 17 and 18. The
-grade's power figures come from its sign-off run and are given in
-``runs/11_speed_grade.rst``.
+The power figures under Power above are those of runs 25 and 26. Run 27's
+sign-off run measured 138.5 mW on the workload at 833 ps, of which the SRAMs
+take 113.6 mW, and a static drop of 1.67% (11.7 mV) on ``VDD`` and 1.63%
+(11.4 mV) on ``VSS``.
 
 Not checked in the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -938,18 +944,18 @@ Change order on the 1.2 GHz grade
 ---------------------------------
 
 The neighbour's new floorplan applies to the whole slot, so the 1.2 GHz grade
-gets the same change order as the base revision. Run 20 is the base's
-change-order script, with what the grade needs added, applied to run 19's
+gets the same change order as the base revision. Run 28 is the base's
+change-order script, with what the grade needs added, applied to run 27's
 routed database. It moves the egress group 39.984 um east in the same order,
 raises the ingress input delay to 450 ps and the egress output delay to
-495 ps, and leaves the clock tree as it was. ``make grade-eco-build`` builds it in
-``build/imphal_cfi_1200_eco``,
-which holds its GDS (``eco.gds``), netlist and SPEF (``views/imphal_cfi.v``
-and ``views/imphal_cfi.spef``). ``make grade-eco-commit-views`` copies its
-LEF, SDC and Liberty files to ``views/1200_eco``, and the ``rebuilt`` check of
+495 ps, and leaves the clock tree as it was. ``make grade-eco-build`` builds
+it in ``build/imphal_cfi_1200_eco``, which holds its GDS (``eco.gds``),
+netlist and SPEF (``views/imphal_cfi.v`` and ``views/imphal_cfi.spef``).
+``make grade-eco-commit-views`` copies its LEF, SDC and Liberty files to
+``views/1200_eco``, and the ``rebuilt`` check of
 ``signoff/imphal_cfi_1200_eco.toml`` holds them to the build. Every figure in
-this section compares ``views/1200_eco`` (run 20) with ``views/1200``
-(run 19), unless it names another file of the two builds.
+this section compares ``views/1200_eco`` (run 28) with ``views/1200``
+(run 27), unless it names another file of the two builds.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -959,10 +965,10 @@ group (``out_data[0..127]``, ``out_tag[0..7]``, ``out_last``, ``out_valid``
 and ``out_ready``). Every one of these pins moves by 833 M5 tracks and keeps
 its layer, size, y and place in the order. The outline, the other 196 pins
 (``VDD`` and ``VSS`` included) and the 13 obstruction rectangles are
-unchanged. Run 20's abstract is identical byte for byte to that of the base
+unchanged. Run 28's abstract is identical byte for byte to that of the base
 change order, so the pin tables under Outline and pins and the notes under
-Change-order move hold for the grade, with run 19 in place of run 17 and run 20
-in place of run 18.
+Change-order move hold for the grade, with run 27 in place of run 25 and run 28
+in place of run 26.
 
 .. code-block:: text
 
@@ -981,8 +987,8 @@ in place of run 18.
    :header-rows: 1
 
    * - Egress group, M5, 0.432 um pitch
-     - Run 19
-     - Run 20
+     - Run 27
+     - Run 28
    * - Centre of ``out_data[0]``, the first pin
      - 125.004 um
      - 164.988 um
@@ -1006,17 +1012,17 @@ Constraints
 The two SDC files differ in 276 lines, which are the maximum delays of the
 138 ingress and 138 egress data ports. The reference registers are the same
 in both, because the clock tree is frozen. The clock reports of the two
-builds (``reports/clock_ss.txt`` and ``reports/clock_ff.txt`` of run 19,
-``reports/clock_eco_ss.txt`` and ``reports/clock_eco_ff.txt`` of run 20) are
+builds (``reports/clock_ss.txt`` and ``reports/clock_ff.txt`` of run 27,
+``reports/clock_eco_ss.txt`` and ``reports/clock_eco_ff.txt`` of run 28) are
 identical apart from the stage named in their first line, so the top balances
-its registers against the same mean arrival as for run 19.
+its registers against the same mean arrival as for run 27.
 
 .. list-table::
    :header-rows: 1
 
    * - Constraint
-     - Run 19
-     - Run 20
+     - Run 27
+     - Run 28
    * - Maximum input delay of ``in_data``, ``in_tag``, ``in_last``,
        ``in_valid`` (138 lines)
      - 360 ps
@@ -1032,10 +1038,10 @@ its registers against the same mean arrival as for run 19.
      - 0, 4.5 ns
      - the same
    * - Reference register of the port delays on ``clk`` (586 lines)
-     - ``gen_lane[0].u_lane.u_multiplier.partial_low[13]$_DFF_P_``
+     - ``u_spectral.u_fft.u_line2.word[0][32]$_DFF_P_``
      - the same
    * - Reference register of the port delays on ``ring_clk`` (38 lines)
-     - ``u_ring.coef[5].value[0]$_DFF_P_``
+     - ``u_ring.window[8].value[0]$_DFF_P_``
      - the same
    * - Period of ``clk``, uncertainty, ``set_max_delay`` bounds
      - 833 ps, 27 and 8 ps, 833 ps
@@ -1050,15 +1056,19 @@ Timing models
 Both sets of Liberty files have the same 333 pins and 634 arcs at every
 corner. They cannot be compared as text, because the model writer numbers its
 table templates afresh in each file, so we compared every arc's tables with
-the templates resolved. At each corner 354 arcs are identical and 280 differ.
-These are the late and early clock-to-output arcs of the 138 egress outputs,
-the setup and hold arcs of ``out_ready``, and the two clock-to-output arcs of
-``scan_out[13]``, whose driver shares its input net with that of
-``out_data[11]``. Outside the tables, only the capacitance of the 139 moved
-pins changed, and the maximum transition of ``out_ready`` (319.9 ps to
-313.7 ps at SS). The ingress, ``in_ready``, ring, reset, clock and other
-scan arcs are unchanged, and so are the clock tree paths and the minimum
-period of ``clk`` (819.0 ps at SS).
+the templates resolved. At TT and FF 330 arcs are identical and 304 differ,
+and at SS 329 and 305. The move changes the late and early clock-to-output
+arcs of the 138 egress outputs and the setup and hold arcs of ``out_ready``.
+The repair changes the setup and hold arcs of ``in_valid`` and ``in_last``
+(see Cells below). The setup and hold arcs of ``in_tag[7]``, seven
+``in_data`` pins and ``ring_in_data[5]``, the two clock-to-output arcs of
+``in_ready`` and of ``scan_out[5]`` and, at SS only, the minimum period of
+``clk`` (824.5 ps to 824.0 ps) differ as well, by at most 1.2 ps where we
+read them. Outside the tables, the capacitance of the 139 moved pins changed,
+and so did the maximum transition of ``out_ready`` (319.9 ps to 315.7 ps at
+SS). The capacitance of ``in_valid``, ``in_last`` and ``ring_in_data[5]``
+moved by at most 0.014 fF. All other arcs are unchanged, among them the clock
+tree paths.
 
 The capacitance of each egress pin in the models is the extracted
 capacitance of its net from the output buffer to the pin. The first load of
@@ -1071,169 +1081,245 @@ output transition is read on the late arc at the same load.
    :header-rows: 1
 
    * - Pins and arc, ps unless marked
-     - SS, run 19
-     - SS, run 20
-     - TT, run 19
-     - TT, run 20
-     - FF, run 19
-     - FF, run 20
+     - SS, run 27
+     - SS, run 28
+     - TT, run 27
+     - TT, run 28
+     - FF, run 27
+     - FF, run 28
    * - ``out_data``, ``out_tag``, ``out_last``, ``out_valid`` (138 pins),
        clock to output, late
-     - 617.6 / 529.4
-     - 621.8 / 568.3
-     - 435.3 / 380.3
-     - 441.2 / 406.2
-     - 331.2 / 295.1
-     - 337.0 / 314.3
+     - 644.9 / 589.1
+     - 665.0 / 627.8
+     - 456.8 / 423.4
+     - 473.0 / 447.9
+     - 351.1 / 328.6
+     - 364.4 / 345.4
    * - the same, clock to output, early
-     - 475.8 / 502.7
-     - 496.6 / 534.5
-     - 349.5 / 365.0
-     - 364.5 / 387.4
-     - 276.0 / 285.0
-     - 287.4 / 302.6
+     - 542.6 / 559.8
+     - 568.6 / 589.8
+     - 396.1 / 407.2
+     - 412.8 / 427.1
+     - 309.6 / 317.7
+     - 322.1 / 333.5
    * - the same, output transition
-     - 39.0 / 36.3
-     - 130.4 / 108.1
-     - 24.3 / 22.8
-     - 86.7 / 71.6
-     - 16.8 / 15.9
-     - 64.7 / 52.7
+     - 38.7 / 36.5
+     - 135.5 / 112.1
+     - 24.2 / 23.0
+     - 89.9 / 73.9
+     - 16.8 / 16.0
+     - 67.0 / 54.5
    * - the same, capacitance, fF
-     - 0.17 / 0.12
-     - 11.43 / 8.77
-     - 0.17 / 0.12
-     - 11.43 / 8.77
-     - 0.17 / 0.12
-     - 11.43 / 8.77
+     - 0.15 / 0.13
+     - 12.09 / 9.35
+     - 0.15 / 0.13
+     - 12.09 / 9.35
+     - 0.15 / 0.13
+     - 12.09 / 9.35
    * - ``out_ready``, setup
-     - -116.0
-     - -111.2
-     - -106.0
-     - -101.9
-     - -94.6
-     - -91.1
+     - -156.8
+     - -153.6
+     - -136.8
+     - -134.0
+     - -119.9
+     - -117.5
    * - ``out_ready``, hold
-     - 235.6
-     - 231.4
-     - 191.0
-     - 187.4
-     - 160.9
-     - 157.8
+     - 289.4
+     - 286.6
+     - 229.9
+     - 227.5
+     - 190.4
+     - 188.3
    * - ``out_ready``, capacitance, fF
-     - 0.62
-     - 6.22
-     - 0.65
-     - 6.25
-     - 0.69
-     - 6.29
+     - 0.61
+     - 6.33
+     - 0.64
+     - 6.36
+     - 0.68
+     - 6.40
 
-The longer egress nets add 24.2 to 53.7 ps to the late clock-to-output of the
-``out_data`` pins at SS, and ``out_data[85]`` moves most (560.7 ps to
-614.5 ps). The five pins whose inverters were swapped to LVT (see Cells below)
-gained only 4.2 to 11.9 ps, so the worst pin of the group at SS is still
-``out_tag[2]`` and rises by 4.2 ps. Every early figure rises as well, which
-gives the neighbour more hold margin. The neighbour's receiving flops see
-edges of up to 130.4 ps at SS instead of 39.0 ps, and its driver of
-``out_ready`` sees 6.22 fF instead of 0.62 fF. ``out_ready`` itself arrives
-about 4 ps later at its register, which shows as a larger setup and a smaller
-hold figure. The largest change among the other arcs is that of
-``scan_out[13]``, 0.25 ps at SS (645.8 ps to 646.0 ps, late).
+The longer egress nets add 5.4 to 52.3 ps to the late clock-to-output of the
+``out_data`` pins at SS, and ``out_data[89]`` moves most (589.6 ps to
+641.9 ps). The four ports whose output buffer was swapped to LVT (see Cells
+below) gained 5.4 ps (``out_data[5]``) to 17.7 ps (``out_data[35]``). The
+worst pin of the group at SS is now ``out_data[1]`` at 665.0 ps, 20.1 ps above
+run 27's worst, ``out_data[5]``. Every early figure rises as well, which gives
+the neighbour more hold margin. The neighbour's receiving flops see edges of
+up to 135.5 ps at SS instead of 38.7 ps, and its driver of ``out_ready`` sees
+6.33 fF instead of 0.61 fF. ``out_ready`` itself arrives about 3 ps later at
+its register, which shows as a larger setup and a smaller hold figure.
+
+On the ingress side the repair lowers the setup figure of ``in_valid`` at SS
+from -37.6 ps to -94.1 ps and that of ``in_last`` from -43.7 ps to -92.7 ps.
+Their hold figures rise from 243.7 ps to 285.0 ps and from 246.1 ps to
+268.0 ps (221.1 and 209.5 ps at TT, 182.1 and 175.3 ps at FF). ``in_valid``
+thus sets the worst ingress hold figure at SS, 12.8 ps above run 27's, and
+the neighbour must hold it that much longer.
 
 Cells
 ~~~~~
 
-The change order resized five cells and added, moved or removed none
-(``build/imphal_cfi_1200_eco/reports/eco_touched.txt``). Each is an
-``INVx1`` that feeds an egress output buffer and was swapped from RVT to LVT
-in the same footprint. The netlists of the two builds
-(``build/imphal_cfi_1200/final.v`` and ``build/imphal_cfi_1200_eco/eco.v``)
-differ in these five lines only.
+The change order resized 16 cells and added, moved or removed none
+(``build/imphal_cfi_1200_eco/reports/eco_touched.txt``). Each was swapped to
+another threshold voltage in the same footprint, 15 from RVT to LVT and one
+from LVT to RVT. The port repair aims 10 ps above the budgets
+(``ECO_SETUP_MARGIN`` in ``scripts/eco.mk``), so it took the cells on the
+paths from ``in_valid`` and ``in_last`` to the ``in_ready`` register, hold
+buffers included, and the output buffers of four egress ports. It also took
+two cells in the whitener, because the grade's worst core path (+9.0 ps at SS
+after the change order, ``eco_summary.txt``) lies inside the same margin. The
+netlists of the two builds (``build/imphal_cfi_1200/final.v`` and
+``build/imphal_cfi_1200_eco/eco.v``) differ in these 16 lines only.
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
-     - Run 19
-     - Run 20
+     - Run 27
+     - Run 28
      - Port
-   * - ``_5248_``
-     - ``INVx1_ASAP7_75t_R``
-     - ``INVx1_ASAP7_75t_L``
+   * - ``_5380_``
+     - ``INVx2_ASAP7_75t_R``
+     - ``INVx2_ASAP7_75t_L``
+     - ``out_data[3]``
+   * - ``output6656``
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_L``
+     - ``out_data[3]``
+   * - ``output6678``
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_L``
+     - ``out_data[5]``
+   * - ``output6651``
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_L``
+     - ``out_data[35]``
+   * - ``output6724``
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_L``
      - ``out_tag[0]``
-   * - ``_5250_``
+   * - ``hold25394``
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_L``
+     - ``in_valid``
+   * - ``hold25659``
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_L``
+     - ``in_valid``
+   * - ``input6574``
+     - ``BUFx3_ASAP7_75t_R``
+     - ``BUFx3_ASAP7_75t_L``
+     - ``in_valid``
+   * - ``u_ingress._083_``
      - ``INVx1_ASAP7_75t_R``
      - ``INVx1_ASAP7_75t_L``
-     - ``out_tag[2]``
-   * - ``_5253_``
-     - ``INVx1_ASAP7_75t_R``
-     - ``INVx1_ASAP7_75t_L``
-     - ``out_tag[5]``
-   * - ``_5254_``
-     - ``INVx1_ASAP7_75t_R``
-     - ``INVx1_ASAP7_75t_L``
-     - ``out_tag[6]``
-   * - ``_5771_``
-     - ``INVx1_ASAP7_75t_R``
-     - ``INVx1_ASAP7_75t_L``
-     - ``out_last``
+     - ``in_valid``
+   * - ``hold25702``
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_L``
+     - ``in_last``
+   * - ``input6565``
+     - ``BUFx3_ASAP7_75t_R``
+     - ``BUFx3_ASAP7_75t_L``
+     - ``in_last``
+   * - ``u_ingress._146_``
+     - ``AO21x1_ASAP7_75t_R``
+     - ``AO21x1_ASAP7_75t_L``
+     - ``in_last``
+   * - ``u_ingress._151_``
+     - ``NOR2x1_ASAP7_75t_R``
+     - ``NOR2x1_ASAP7_75t_L``
+     - ``in_valid``, ``in_last``
+   * - ``hold25298``
+     - ``BUFx4_ASAP7_75t_R``
+     - ``BUFx4_ASAP7_75t_L``
+     - ``in_valid``, ``in_last`` (``in_ready`` register input)
+   * - ``remap8308``
+     - ``OAI21x1_ASAP7_75t_L``
+     - ``OAI21x1_ASAP7_75t_R``
+     - none (whitener)
+   * - ``remap14765``
+     - ``NOR2x1_ASAP7_75t_R``
+     - ``NOR2x1_ASAP7_75t_L``
+     - none (whitener)
 
-That is 5 of 93,082 cells (0.005%), against the 1,861 that the change order
+That is 16 of 92,277 cells (0.017%), against the 1,845 that the change order
 allows. ``scripts/slvt_share.py`` on ``build/imphal_cfi_1200_eco/eco.v``
-counts 40,657 RVT and 52,425 LVT cells and still no SLVT.
+counts 40,088 RVT and 52,189 LVT cells and still no SLVT.
 
 Not checked in the change order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No chip-level flow has read run 20's views, and no flat timing of a top with
+No chip-level flow has read run 28's views, and no flat timing of a top with
 them has been run. The figures above come from the views and the build's
-reports, not from run 20's sign-off run. The models use the same typical-only
-SRAM views as the grade's, so any arc through an SRAM is an estimate.
+reports, not from run 28's sign-off run. The models use the same typical-only
+SRAM views as the grade's, so any arc through an SRAM is an estimate. Run 28's
+sign-off run passed at the change order's budgets, with a worst setup slack of
++16.7 ps at SS, a worst hold slack of +10.0 ps at FF and +47.5 ps on the worst
+egress output at SS (``out_data[1]``). Its power, drop and mean clock arrivals
+equal run 27's to the figures given above.
 
 Spare-cell revision and metal-only change
 -----------------------------------------
 
-``views/spare`` (run 21) and ``views/metal`` (run 23, the metal-only change
-as trimmed; run 22 was its first layout) are written as the
+``views/spare`` (run 29) and ``views/metal`` (run 30, the metal-only change
+as trimmed; run 22 was the change's first layout) are written as the
 base's views are, from ``build/imphal_cfi_spare`` and
 ``build/imphal_cfi_metal`` (``make views SPARES=1``, ``make metal-views``).
 Both revisions have the base's outline, pins, pin order, layers, supply,
-clocks, resets and scan chains, so everything above holds for them. How the
-spares are placed and how a metal-only change is made is in
-``doc/spares.rst``.
+clock structure, resets and 16 scan chains, so everything above holds for
+them except the figures that name a run. The metal-only change
+keeps run 29's cells and clock tree. At SS the ``clk`` tree of run 29 reaches
+its flops at 324.4, 333.7 and 347.7 ps (min, mean, max, 23.3 ps of skew) and
+the ``ring_clk`` tree at 246.1, 249.3 and 255.3 ps
+(``build/imphal_cfi_spare/reports/clock_ss.txt``). Its chains hold 725 to 763
+flops on ``clk`` and 906 on ``ring_clk``, and pattern generation takes their
+order from ``build/imphal_cfi_spare/scan_chains.tsv``. How the spares are
+placed and how a metal-only change is made is in ``doc/spares.rst``.
 
 The spare-cell revision's LEF equals the base's. Its Liberty differs by its
 own placement and routing, and the SDC by the reference register that the port
 delays count from, which is chosen from the built clock tree. The metal
 change's LEF holds the same lines as the spare-cell revision's, with the
 supply pins listed in another order, and its SDC is the same. Its Liberty
-differs by the rerouted nets, by a few hundredths of a picosecond in most
-arcs; ``TILES_DROPPED`` and ``ID`` are inside the block and change no arc.
+has the same pins and arcs and differs by the rerouted nets, by about 0.01 ps
+in most arcs. The ring's arcs move most. At SS the setup figure of
+``ring_in_data`` rises by up to 50.1 ps (``ring_in_data[4]``, to 315.7 ps)
+and that of ``ring_in_frame`` by 20.6 ps, well inside the 4.5 ns ring budget,
+and the minimum period of ``ring_clk`` rises from 1,499.2 ps to 1,554.4 ps.
 
 The 1,003 spares are part of the netlist and the GDS. A later metal-only
-change must start from run 23's routed database, since run 21's spares that
-the change used (14, ``runs/spares_run22.txt``; run 23 used the same) are no
-longer free. The change's masks from V4 and M5 up are those of run 21.
+change must start from run 30's routed database, since run 29's spares that
+the change used (15, ``build/imphal_cfi_metal/reports/metal_spares.txt``) are
+no longer free. The change's masks from V4 and M5 up are those of run 29, and
+the routed DEFs of the two builds hold the same wiring of every net on those
+layers.
+
+Run 29 passed sign-off with a worst setup slack of +24.8 ps at SS and a worst
+hold slack of +9.0 ps at FF. It takes 127.3 mW on the workload, and its static
+drop is 1.54% (10.8 mV) on ``VDD`` and 1.51% (10.5 mV) on ``VSS``.
 
 Not checked for the new revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No chip-level flow has read these views. The models use the same
-typical-only SRAM views as the base's, so any arc through an SRAM is an
-estimate.
+No chip-level flow has read these views. The models use the same typical-only
+SRAM views as the base's, so any arc through an SRAM is an estimate.
+
+Run 30 passed sign-off with a worst setup slack of +24.8 ps at SS and a worst
+hold slack of +9.0 ps at FF. It takes 127.3 mW on the workload, and its static
+drop is 1.54% on ``VDD`` and 1.51% on ``VSS``.
 
 Smaller-outline derivative
 --------------------------
 
-The derivative ``imphal_cfi_dense`` (run 24, ``runs/18_dense.rst``) has its
-views in ``views/dense``, written from ``build/imphal_cfi_dense`` as the
-base's are (``make dense-build``, ``make DENSE=1 commit-views``). Its whole
-sign-off run passed with them, and its ``rebuilt`` check found the
-committed LEF, SDC and three Liberty files equal to the build's. Function,
-clocks, modes, port names, port budgets, pin sides, pin order, layers and
-resets are those of the metal-only change (``ID`` reads ``0x43464902``,
-``TILES_DROPPED`` stops at 65,535), and so is everything above that does
-not name an outline, a pin position or the supply. What differs:
+The derivative ``imphal_cfi_dense`` (run 31) has its views in ``views/dense``,
+written from ``build/imphal_cfi_dense`` as the base's are (``make
+dense-build``, ``make DENSE=1 commit-views``). The committed LEF, SDC and
+three Liberty files are those of the build byte for byte. Function, clocks, modes, port names, port budgets, pin
+sides, pin order, layers and resets are those of the metal-only change (``ID``
+reads ``0x43464902``, ``TILES_DROPPED`` stops at 65,535), and so is everything
+above that does not name an outline, a pin position or the supply. What
+differs:
 
 * Outline: die 231.12 x 115.56 um (26,708.2 um2), core 228.96 x 113.40 um
   (420 rows), the same 1.08 um margin, origin at the south-west corner.
@@ -1251,28 +1337,25 @@ not name an outline, a pin position or the supply. What differs:
 * Supply pins: 42 ``VDD`` and 43 ``VSS`` straps on M9, 1.6 um wide at the
   base's 5.4 um pitch a net and the base's first x (``VSS`` at 1.63 um,
   ``VDD`` at 4.33 um), each from y = 1.071 to 114.489 um.
-* Bump assumption: the chip's same 40.95 um checkerboard of micro-bumps,
-  each on a 16 um pad that reaches the M9 straps of its net wholly under
-  it. The die is 5.64 by 2.82 pitches, so slices of the chip's array see
-  the grid at different offsets, and no slice can count on the base's
-  alignment. The drop was judged by sign-off at 32 offsets, 0 to 7/4 of a
-  pitch east and 0 to 3/4 north in quarter pitches, which cover every
-  alignment to an eighth of a pitch (a pitch north equals a pitch east with
-  the nets swapped): 1.29% to 2.13% on ``VDD`` and 1.17% to 1.86% on
-  ``VSS``, all within the 3% limit (``runs/dense_ir_sweep_run24.txt``). The
-  worst is the grid shifted 51.19 um (5/4 pitch) east of the base's
-  alignment, so that the bump nearest the origin, at (30.71, 20.48) um, is
-  ``VSS``: 2.127% ``VDD`` at the south-west corner and 1.427% ``VSS``. The
-  committed ``signoff/imphal_cfi_dense.toml`` is fed there. A chip whose
-  bumps are not on this 40.95 um checkerboard, or whose pads do not reach
-  the straps under them, has to run sign-off again with its own bump
-  positions as the sources.
-* Timing and power: setup +26.4 ps at SS and hold +10.9 ps at FF in both
-  modes, port register skew 11.2 ps on ``clk``, power 128.4 mW at TT on the
-  workload (an estimate on typical-only SRAM views), from run 24's sign-off
-  run.
+* Bump assumption: the chip's same 40.95 um checkerboard of micro-bumps, each
+  on a 16 um pad that reaches the M9 straps of its net wholly under it. The
+  die is 5.64 by 2.82 pitches, so slices of the chip's array see the grid at
+  different offsets, and no slice can count on the base's alignment. The
+  committed ``signoff/imphal_cfi_dense.toml`` feeds the grid shifted 51.19 um
+  (5/4 pitch) east of the base's alignment, so that the bump nearest the
+  origin, at (30.71, 20.48) um, is ``VSS``. That offset was the worst of 32 (0
+  to 7/4 of a pitch east and 0 to 3/4 north in quarter pitches, which cover
+  every alignment to an eighth of a pitch) when they were judged on run 24's
+  layout (``runs/dense_ir_sweep_run24.txt``). At that offset run 31 drops
+  2.13% on ``VDD`` and 1.41% on ``VSS``. A chip whose bumps are not on this 40.95 um checkerboard, or whose
+  pads do not reach the straps under them, has to run sign-off again with its
+  own bump positions as the sources.
+* Timing and power: run 31 passed sign-off with a worst setup slack of
+  +21.5 ps at SS and a worst hold slack of +10.7 ps at FF, port register
+  skew 9.0 ps on ``clk`` at SS, and 127.8 mW on the workload.
 
 No chip-level flow has read these views, and no drop has been computed with
-a real chip's bump map; the 32 offsets stand in for the slices' alignments.
+a real chip's bump map. The 32 offsets have not been judged on run 31, so
+the offset that is worst for its layout is not known.
 
 
